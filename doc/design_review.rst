@@ -1,0 +1,183 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding was shown with
+a concrete failing case, and the plan was corrected before the RTL was
+written. Rows R1 to R10 come from the first review and rows C1 to C3 from a
+second review of the corrected plan. The last column says whether the test or
+run that covers the finding exists yet.
+
+Tile bench runs are written as ``fpa_tile_tb +test=NAME`` and top bench runs
+as ``fpa_top_tb +test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 25 24 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Exists
+   * - R1
+     - At T = 8 and P = 16 the last list entry leaves tile 0's dwell while
+       about 19 interactions are still between read A and write-back. A
+       pipeline gate that follows the dwell alone freezes them. The results
+       miss the last entries, and the frozen sums later land on the next
+       group's zeroed accumulators.
+     - high
+     - The pipeline gate stays open for P + 4 cycles after the last dwell
+       cycle, driven by a counter reloaded on every dwell cycle. Chain and
+       dwell registers run on the free clock. A tile's result slots are read
+       only after its last write-back (drain rule D = P + 2).
+     - ``fpa_tile_tb +test=one_entry``, ``+test=back_to_back`` and
+       ``+test=list_lengths``, ``fpa_top_tb +test=bank_boundary``
+     - bench run
+   * - R2
+     - A tile that starts with its dwell-valid bit at 0 keeps the pipeline
+       gate closed through reset. The stages keep random write enables and
+       write random sums into the register file within 19 cycles of the first
+       entry.
+     - high
+     - The synchronized reset opens every clock gate of its domain.
+     - four-state simulation after reset, ``fpa_tile_tb +test=reset_mid``,
+       ``fpa_top_tb +test=compute_reset``
+     - bench run, four-state run planned
+   * - R3
+     - Each accumulator bit has a single clock pin. With only the Write 0 gate,
+       a target load leaves the old sums in place. With only the Write 1 gate,
+       every write-back is lost.
+     - medium
+     - Each entry has a position gate (Write 1) and an accumulator gate
+       (Write 0 or Write 1), and a 2:1 multiplexer selects zero on Write 1.
+     - ``fpa_tile_tb +test=back_to_back``, whose second group follows nonzero
+       first-group sums
+     - bench run
+   * - R4
+     - The east neighbour pulses its first credits in cycles 1 and 2 after a
+       shared reset release, while the block's synchronizer still holds
+       reset. The block starts with no credits and the link deadlocks once
+       both banks fill. A reset in mid-traffic also strands the credits of
+       the slots in flight.
+     - high
+     - The compute reset is shared with both neighbours. The neighbour grants
+       no earlier than cycle 8 and the block counts from cycle 4. A credit is
+       used when a result leaves, and a slot is issued only while the credits
+       exceed the slots in flight.
+     - ``fpa_top_tb +test=credits`` and ``+test=compute_reset``, with an
+       assertion that the count never goes negative and a check that every
+       credit granted is used
+     - bench run
+   * - R5
+     - With a toggle synchronizer, one write leaves the register-side toggle
+       at 1. A register reset returns it to 0, and the compute side sees an
+       edge and loads the reset value. After a compute reset the result
+       depends on the parity of the writes made during it.
+     - high
+     - A pending flag drives a four-phase request and acknowledge. The end of
+       either reset sets the flag again.
+     - ``fpa_top_tb +test=compute_reset`` and ``+test=reg_reset``, each a
+       reset alone in mid-traffic followed by a register access and a group
+       in the first cycles after it
+     - bench run
+   * - R6
+     - The softening value was to be taken at a group boundary long after the
+       crossing, while a second write could be changing the register side. A
+       mix of a new bit 14 and old bits 13:7 gives +Inf or 2^-125.
+     - medium
+     - The compute side copies the value into a holding register on the
+       synchronized request, while the register side holds it still, and
+       makes it active at the next LOAD.
+     - ``fpa_top_tb +test=config`` (two writes 30 ns apart and a write during
+       a group), clock-domain crossing check
+     - bench run, crossing check planned
+   * - R7
+     - The plan set no insertion budget. With 350 ps of insertion in the tile
+       and 350 ps in the top, the review estimated a 157 ps miss on the east
+       link. The port budgets count from the mean clock arrival, so the
+       insertion cancels, but its 5% derate (about 35 ps) and the unshared
+       tree remain.
+     - medium
+     - Insertion at SS is at most 250 ps inside the tile and 250 ps from the
+       top's root to the tile clock pins.
+     - clock-tree runs of the tile and the top, flat timing across the
+       hierarchy for skew and port paths
+     - planned
+   * - R8
+     - With the chain-input minimum delay set to the neighbour's
+       clock-to-output alone, the tile sees +10 ps of hold slack and adds no
+       buffer. Flat timing adds 15 ps of pin skew and about 14 ps of
+       unshared derate, so 4,476 hop endpoints miss hold by about 19 ps and
+       their repair falls into the 10 um channels.
+     - medium
+     - The chain-input minimum delay is the neighbour's clock-to-output at FF
+       less 15 ps and less the unshared derate (about 30 ps in all), so the
+       receiving tile carries its own hold buffers.
+     - flat hold timing at FF across the hierarchy, count of hold buffers in
+       the top's channels (must be 0)
+     - planned
+   * - R9
+     - ``SDFHx1`` at SS has 68 to 85 ps of clock-to-output and 25 to 33 ps of
+       setup, and the derate on data and both clock paths takes about 65 ps.
+       A stage sized to 1,016 ps misses by about 48 ps.
+     - medium
+     - Stages are sized to about 940 ps of logic and wire, which may add one
+       or two stages to P. The accumulate loop stays at 4 cycles.
+     - placed timing of the tile at SS with scan flip-flops, clock gates,
+       derates and uncertainty
+     - planned
+   * - R10
+     - The SRAM Liberty gives 1.345 pJ per clock edge. An ungated macro at
+       850 MHz draws 2.42 mW against the 1.5 mW counted, 9.7 mW for four
+       instead of 6.0 mW.
+     - medium
+     - Each SRAM clock is gated by its access enable through the clock-gate
+       wrapper.
+     - power run of the top with the activity of
+       ``fpa_top_tb +test=workload``, IR run at that power
+     - planned
+   * - C1
+     - A short compute reset clears the active and held softening values. A
+       group sent at once starts its LOAD before ``EPS2`` has crossed again,
+       so it runs with the cleared value and its results differ from the
+       model at the value that ``EPS2`` reads back.
+     - high
+     - The compute reset sets "configuration needed", and ``west_ready``
+       stays low until a configuration has crossed after the reset.
+     - ``fpa_top_tb +test=compute_reset`` (a short pulse, then a one-target
+       group at once), ``fpa_tile_tb +test=reset_mid``
+     - bench run
+   * - C2
+     - Two ``EPS2`` writes 30 ns apart. The second write arrives while the
+       first value is crossing, and clearing the pending flag at the end of
+       that crossing erases it. The array keeps the first value while
+       ``EPS2`` reads back the second.
+     - high
+     - The flag is cleared when the register side copies ``EPS2`` into the
+       transfer register, and a write in the same cycle sets it again. A new
+       crossing starts whenever the flag is set and none is in flight, so the
+       later value wins and crosses next.
+     - ``fpa_top_tb +test=config``
+     - bench run
+   * - C3
+     - In the top's IR-drop run the twelve tiles are abstracts and draw no
+       current. The run sees only the top's own cells and the four SRAMs and
+       reports a small drop, and a grid sized from it fails once the tiles
+       draw their current through the top's mesh.
+     - high
+     - In the top's IR run each tile's supply pins are loaded with the tile
+       power of the sustained workload, and the top grid is sized from that
+       estimate.
+     - IR run of the top with tile currents
+     - planned
+
+The review also checked these points and found them sound: the accumulate
+loop at T = 6 (A = 4 against a revisit every 6 cycles), 4-bit hop and slot
+fields for T up to 10, the bank capacity with 120 targets at T = 10, the chain
+order over twelve hops, the rule that the next group's targets never overwrite
+an unread result, the tile and top cell counts and outline, the pin counts per
+edge, the 10 um hop channels, and the row turns, which use about 58% of the
+M3, M5 and M7 tracks of a 10 um strip.

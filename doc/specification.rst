@@ -1,0 +1,736 @@
+================================
+Agnomen-FPA force pipeline array
+================================
+
+The Agnomen-FPA array computes the gravitational interaction between a group
+of targets and the interaction list that the group shares. Tree walkers to the
+west send a group as its targets followed by its list entries. Result
+writeback to the east receives one result per target: the three acceleration
+components and the potential. The chip carries sixteen of these arrays.
+
+Twelve identical tiles (``fpa_tile``) each hold T targets in a register file
+beside one interaction pipeline. A list entry dwells T cycles in every tile,
+one cycle per target, and then moves to the next tile. The array therefore
+completes 12 interactions per cycle while a list streams, whatever the value of
+T. The top (``fpa_top``) holds the west link, a list buffer of four SRAMs, the
+group controller, the east link and the register block. The array is built in
+ASAP7 for 850 MHz.
+
+The rounding of every arithmetic step is defined in the Arithmetic section.
+What you see at the ports and registers, including every malformed input and
+every case in which two requests meet, is defined in the Interface section.
+
+Levels, clocks and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Name
+     - Value
+   * - Tile, hard macro placed 12 times
+     - ``fpa_tile``
+     - about 27,000 cells at T = 8
+   * - Top level
+     - ``fpa_top``
+     - about 14,000 cells of its own, 12 tiles, 4 ``fakeram_256x128``
+   * - Compute clock
+     - ``clk``
+     - 850 MHz (1.176 ns)
+   * - Register clock
+     - ``reg_clk``
+     - 200 MHz (5.0 ns), asynchronous to ``clk``
+   * - Compute reset
+     - ``rst_n``
+     - active low, asynchronous at the block pin
+   * - Register reset
+     - ``reg_rst_n``
+     - active low, asynchronous at the block pin
+   * - Functional mode
+     - ``func``
+     - both clocks at speed, ``scan_en`` = 0
+   * - Scan shift mode
+     - ``shift``
+     - both clocks at 100 MHz (10 ns), ``scan_en`` = 1
+
+The sizes are constants of the package ``fpa_pkg``. Every other figure in this
+document follows from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``TILES``
+     - 12
+     - tiles in the chains
+   * - ``TARGETS_PER_TILE`` (T)
+     - 8
+     - targets per tile, allowed from 6 to 10
+   * - ``GROUP_TARGETS``
+     - 96
+     - largest group, 12T
+   * - ``PIPE_DEPTH`` (P)
+     - 16
+     - cycles from read A to read B of one interaction
+   * - ``ACC_LATENCY`` (A)
+     - 4
+     - cycles from read B until the sum can be read again
+   * - ``TILE_DRAIN`` (D)
+     - 18
+     - drain rule, P + 2
+   * - ``BANK_RECORDS``
+     - 512
+     - records in one list buffer bank
+   * - ``SCAN_TILE``
+     - 4
+     - scan chains of a tile
+   * - ``SCAN_TOP``
+     - 26
+     - scan chains at the block pins
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V,
+0 C) for hold, with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty. SLVT
+cells are at most 25% of the cells of each level. LVT is unrestricted and is
+the first choice, so flip-flops and clock buffers are LVT.
+
+Resets
+======
+
+Synchronization and timing
+--------------------------
+
+Each reset pin passes through a two-stage synchronizer (``fpa_sync``) and one
+distribution register of its own domain. The result is an active-high
+synchronous reset. Cycle n after ``rst_n`` rises is the ``clk`` cycle that ends
+with the n-th rising edge of ``clk`` after ``rst_n`` goes high. The top's
+compute flip-flops are out of reset for edge 4 (synchronizer edges 1 and 2,
+distribution register edge 3). Each tile registers its ``rst_n`` pin once more,
+so the tile flip-flops are out of reset one edge later, for edge 5. The
+register domain counts the same way on ``reg_clk``.
+
+Assertion passes through the same three registers, so a domain enters reset
+at the third or fourth edge after its pin falls. A low pulse that lasts at
+least three periods of the domain's clock always resets the domain. A shorter
+pulse either resets the whole domain for at least one cycle or is not seen at
+all. When a pin rises inside the sampling window of an edge, every count above
+can move one cycle later.
+
+While a domain is in reset, every clock gate of that domain is open, so gated
+flip-flops see the edges that reset them.
+
+Every flip-flop resets synchronously, with two exceptions. The first stage of a
+synchronizer has no reset. The data fields of the chain registers, the pipeline
+stages, the link registers and the list buffer have no reset either, because a
+valid bit that does reset qualifies each of them and nothing reads a data field
+whose valid bit is low. The register file resets to zero.
+
+Reset of one domain alone
+-------------------------
+
+The two domains can be reset separately. A reset of one domain leaves the
+other running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Affected state
+     - Compute reset alone (``rst_n``)
+     - Register reset alone (``reg_rst_n``)
+   * - Groups in flight
+     - dropped, results not yet sent are lost
+     - continue with the active softening value
+   * - List buffer
+     - both banks empty
+     - unchanged
+   * - Credits and slots in flight
+     - zero, counted again from cycle 4
+     - unchanged
+   * - Softening value
+     - active and held values cleared, "configuration needed" set
+     - ``EPS2`` returns to 0x3F80 and its pending flag is set
+   * - ``west_ready``
+     - low in reset and until a configuration has crossed
+     - unchanged
+   * - ``east_valid``
+     - low
+     - unchanged
+   * - Register port
+     - answers, ``STATUS.COMPUTE_RESET`` reads 1
+     - ``reg_ack`` low
+   * - Status and counters
+     - compute side cleared, register side reads 0
+     - register side cleared, refreshed by the next snapshot
+
+The compute reset is shared with both link neighbours, which abut in the same
+clock domain, so the whole link restarts together.
+
+Configuration needed
+--------------------
+
+A compute reset clears the softening value inside the array, and a group that
+started before the register value crossed again would use the cleared value.
+To avoid this, the compute reset sets a "configuration needed" level. The
+register side synchronizes the level and sets its pending flag, so the current
+``EPS2`` value crosses as soon as both domains are out of reset. The level
+clears when the compute side copies the crossed value. While it is set,
+``west_ready`` stays low and ``STATUS.COMPUTE_RESET`` reads 1. The first group
+after a compute reset therefore uses the value that ``EPS2`` reads back.
+
+Four-state behaviour
+--------------------
+
+A simulation with four-state logic must show no unknown value on a control
+output once a reset has taken hold (from edge 4 after the pin falls, edge 5 for
+a tile), with every input driven to a known value. The control outputs are
+``west_ready``, ``east_valid`` and ``reg_ack`` at the top and
+``list_out_valid``, ``tgt_out_valid`` and ``res_out_valid`` at the tile. A data
+output, and a qualifier such as ``east_last`` or ``res_out_full``, can be
+unknown while its valid output is low.
+
+Tile
+====
+
+The tile has no index and no group control. Every group event travels on the
+three chains, and the chains route themselves by a hop count, so all twelve
+copies are identical. ``cfg_eps2`` and ``rst_n`` are registered at the tile
+pin.
+
+Chains
+------
+
+Every chain input and output port connects straight to a flip-flop, with no
+logic between pin and flip-flop. The row turns in the top connect one tile's
+output flip-flops to the next tile's input flip-flops with no register in
+between, so the twelve hops are equal and the controller can count them.
+Chains never stall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Chain
+     - Pin to pin
+     - Behaviour of a record presented at the input in cycle i
+   * - Target
+     - 2 cycles
+     - The input register holds it in cycle i + 1. With hop = 0, Write 1 loads
+       slot ``slot`` at the end of cycle i + 1 (position from the data,
+       accumulators +0) and nothing leaves. Otherwise ``tgt_out`` shows the
+       record with hop - 1 in cycle i + 2.
+   * - Result
+     - 2 cycles
+     - The input register holds it in cycle i + 1. A record that is valid, not
+       full and has hop = 0 reads slot ``slot`` through read C in cycle i + 1,
+       and ``res_out`` shows it in cycle i + 2 with full = 1, hop 0, the same
+       slot and the accumulators as data. A record that is not full with
+       hop != 0 passes with hop - 1. A full record passes unchanged.
+   * - List
+     - T + 2 cycles
+     - The input register holds the entry in cycle i + 1 and the dwell
+       register in cycles i + 2 to i + T + 1. Dwell cycle k (0 to T - 1)
+       reads slot k through read A. ``list_out`` shows the entry with the same
+       last flag in cycle i + T + 2.
+
+Target and result chains take two cycles per tile and the list chain T + 2.
+Beyond the dwell, every chain crosses a tile in at most three cycles, as the
+controller's count requires. List entries must arrive at least T cycles apart.
+The controller guarantees this, and the tile need not handle closer entries.
+
+The controller addresses target t of a group with hop t / T and slot t mod T.
+The hop runs from 0 to 11 and the slot from 0 to T - 1, at most 9, so 4-bit
+fields carry both for every T from 6 to 10.
+
+Target slots that were not loaded in a group still take part. They compute on
+stale data, and their results are never read.
+
+Register file
+-------------
+
+The register file has T entries of 224 bits: the position (x, y, z, 96 bits)
+and four FP32 accumulators (ax, ay, az, pot, 128 bits). It is built of scan
+flip-flops by synthesis. Every port path is single cycle, with no timing
+exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Port
+     - Width
+     - Use
+   * - Read A
+     - 96
+     - position of slot k to the subtractors, in dwell cycle k
+   * - Read B
+     - 128
+     - accumulators of slot k to the FP32 adders
+   * - Read C
+     - 128
+     - accumulators to the result chain
+   * - Write 0
+     - 128
+     - accumulator write-back from the adders
+   * - Write 1
+     - 224
+     - target load, position and zeroed accumulators
+
+Each entry has two clock gates. The position gate opens on Write 1 to the
+entry. The accumulator gate opens on Write 0 or Write 1 to the entry, and a
+2:1 multiplexer in front of the accumulator field selects zero on Write 1. The
+file instances are kept in their own placement region at a peak density of at
+most 80%.
+
+Two assertions in the RTL, disabled in reset, guard the file. Write 0 and
+Write 1 never address one entry in the same cycle. Read B never reads an entry
+whose write-back is still pending.
+
+Pipeline
+--------
+
+The interaction of dwell cycle k (list entry j, slot k) reads A in cycle c,
+reads B in cycle c + P and writes back through Write 0 at the edge that ends
+cycle c + P + 3. The FP32 add is spread over three stages, so a sum is
+readable again A = 4 cycles after its read B. P is 16. Each stage holds at
+most one BF16 multiply or add, one 32-bit subtract or one conversion, each
+with its rounding. The steps and their rounding are in the Arithmetic section.
+
+Slot k is revisited by the next list entry T cycles later, with read B in
+cycle c + T + P. Its write-back is visible from cycle c + P + 4, so the
+accumulate loop has T - A spare cycles: 2 at T = 6 and 4 at T = 8. No
+forwarding is needed.
+
+**Drain rule.** Let ``list_out`` show a group's last entry in cycle L. The
+last dwell cycle reads A in cycle L - 1, so the tile's last write-back is
+visible from cycle L + P + 3. A result record at ``res_in`` in cycle j reads C
+in cycle j + 1. A result slot that reaches ``res_in`` in cycle L + D or later,
+with D = P + 2 = 18, therefore reads final accumulators.
+
+Clock gates
+-----------
+
+Clock gates are instances of ``fpa_clock_gate``, whose test enable is driven
+by ``scan_en``. The chain registers, the dwell register, the target counter and
+the pin registers run on the free clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Gate
+     - Instances
+     - Open
+   * - Position
+     - one per entry
+     - in the cycle of a Write 1 to the entry
+   * - Accumulator
+     - one per entry
+     - in the cycle of a Write 0 or Write 1 to the entry
+   * - Pipeline
+     - one, or copies with the same enable
+     - while an entry dwells and for P + 4 cycles after the last dwell cycle
+   * - Every gate
+     -
+     - while the compute domain is in reset
+
+A counter reloaded on every dwell cycle drives the pipeline gate. The last
+write-back of a dwell cycle c happens at the edge that ends cycle c + P + 3,
+one cycle inside the window, so no interaction is frozen in the pipeline when
+the gate closes.
+
+Softening at a group boundary
+-----------------------------
+
+The top changes ``cfg_eps2`` at the start of a group's LOAD, which can come
+while the previous group's last entry still dwells in tile 11. The change is
+never earlier than the cycle after the previous group's last result slot was
+issued. The worst case is the previous group's last target in tile 11, slot s.
+Its read A is in cycle I + 11(T + 2) + 2 + s, where I is the cycle in which the
+last entry was issued to tile 0. Its result slot cannot be issued before cycle
+I + 12T + P + 4 + s, so ``cfg_eps2`` changes in cycle I + 12T + P + 5 + s at
+the earliest, and the tile's pin register shows the new value one cycle
+later. An interaction must therefore take the softening value from the pin
+register no later than T + P - 19 cycles after its read A. That is 3 cycles at
+T = 6 and 5 cycles at T = 8. The next group's first interaction reads A in tile 0 at least
+two cycles after the change and always sees the new value.
+
+Top
+===
+
+West link and groups
+--------------------
+
+A group is 1 to 12T targets followed by one or more list entries, the last
+flagged with ``west_last``. The west link registers its inputs at the pins and
+drives ``west_ready`` from a flip-flop, with a skid buffer behind it. A group
+opens with its first target and ends with its last list entry. A list entry
+while no group is open, a target beyond the 12T-th, a target after the group's
+first list entry and ``west_last`` on a target are malformed. Their outcomes
+are in the Interface section.
+
+List buffer
+-----------
+
+The list buffer has two banks, each of two ``fakeram_256x128`` macros holding
+512 records of 128 bits. A bank holds one segment of one group. The first
+segment of a group holds its targets and then its first list entries. Later
+segments hold list entries only. A bank closes when it is full or when it takes
+the group's last entry, and the other bank then fills as soon as it is free.
+Header registers of each bank hold its target count, its entry count and
+whether the segment ends the group.
+
+A group of the largest size at T = 10 has 120 targets, which leaves 392 list
+entries in its first segment. Any group therefore fits its targets and at
+least one list entry into one bank.
+
+One bank fills from the link at up to one record per cycle while the other
+streams one list entry every T cycles. A bank that has streamed 512 entries
+in 512T cycles can be refilled in 512 cycles, so a list longer than one bank
+streams without a gap when the walker keeps up. Because the next group's first
+segment waits in a bank, the link keeps accepting records while the current
+group drains.
+
+The clock of each SRAM is gated through ``fpa_clock_gate`` by its access
+enable.
+
+Controller
+----------
+
+The controller takes each group through four phases. A target, list entry or
+result slot is "issued" in the cycle in which it is presented at tile 0's
+input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Phase
+     - Starts
+     - Action
+   * - LOAD
+     - when the bank holding the group's first segment has closed and the
+       previous group's last result slot has been issued (or no group has
+       run since the compute reset)
+     - makes the held softening value active on ``cfg_eps2``, then issues the
+       N targets one per cycle, target t with hop t / T and slot t mod T
+   * - STREAM
+     - in the cycle after the last target at the earliest
+     - issues the list entries one every T cycles, exactly T apart while the
+       next entry stands in a closed bank, the last with ``list_in_last``
+       (a bank swap costs no cycle)
+   * - DRAIN
+     - after the last entry, issued in cycle I
+     - waits until cycle I + T + 2 + D
+   * - RESULTS
+     - in cycle I + T + 2 + D at the earliest
+     - issues N empty result slots in target order (hop t / T, slot t mod T,
+       full = 0), at most one per cycle and only while the credits exceed the
+       slots in flight
+
+The drain start covers every tile, not only tile 0. Tile k shows the last
+entry on ``list_out`` in cycle I + (k + 1)(T + 2). Its first result slot is
+issued no earlier than kT cycles after the first slot and needs 2k cycles to
+reach it. Both sides of the drain rule grow by k(T + 2), so the rule holds in
+tile k when it holds in tile 0.
+
+The next group cannot disturb the current one. Target and result chains both
+take two cycles per tile, so a target issued after the last result slot never
+overwrites a result that has not been read. A target load also reaches its
+slot at least T + 1 cycles after the slot's last write-back of the previous
+group, even for a slot that was not loaded.
+
+Results leave tile 11's ``res_out``, are registered once and are sent on
+``east_*``. ``east_last`` marks the group's N-th result. A result slot issued
+in cycle x leaves on ``east_valid`` in cycle x + 25.
+
+East link and credits
+---------------------
+
+The east neighbour returns one credit for every cycle in which it holds
+``east_credit`` high. The block counts credits from cycle 4 after ``rst_n``
+rises and ignores earlier pulses and pulses during reset. The neighbour grants
+no credit before cycle 8, which leaves a margin for a late synchronizer. The
+count falls by one when a result leaves (``east_valid``). Slots in flight are
+the slots issued whose results have not yet left, and a slot is issued only
+while the count exceeds them, so the block never sends without a credit.
+
+The credit count is 8 bits wide, so the neighbour can have at most 255 credits
+outstanding. A slot takes 25 cycles from issue to ``east_valid``. A neighbour
+that grants all 255 credits and returns each one within about 225 cycles of its
+result therefore receives one result per cycle. The slots-in-flight count never
+exceeds the credit count and has the same width.
+
+Register block and crossings
+----------------------------
+
+The register block runs on ``reg_clk`` and holds ``EPS2``, ``STATUS`` and the
+register side's copies of the status bits and counters. The map is in the
+Interface section.
+
+A configuration crossing moves ``EPS2`` into the compute domain. Both the
+request and the acknowledge pass through ``fpa_sync``. A multi-bit value
+cannot cross as independently synchronized bits, so the transfer register is
+held still from the request until the acknowledge (Clocking, propagation delay
+and the meaning of time, Metastability and clock-domain crossings).
+
+#. A write to ``EPS2`` updates the register and sets the pending flag.
+#. When the flag is set and no crossing is in flight, the register side copies
+   ``EPS2`` into the transfer register, clears the flag and raises the
+   request. A write in the same cycle sets the flag again.
+#. On the synchronized request the compute side copies the transfer register
+   into its holding register, clears "configuration needed" and raises the
+   acknowledge.
+#. The request and the acknowledge return to low in turn.
+#. The held value becomes active on every tile's ``cfg_eps2`` at the next
+   LOAD.
+
+The reset of either domain sets the pending flag again. The register side's
+flag resets to 1, and the compute side's "configuration needed" level sets it
+after a compute reset. The array therefore always runs with the value that the
+register reads back.
+
+A status crossing returns status and counters. It is a free-running four-phase
+loop. On each synchronized request the compute side copies its status and
+counters into a snapshot and clears its sticky event bits, which move into the
+register side's sticky bits. Reads return the register side's copies, which
+lag the compute side by a few ``reg_clk`` cycles. The bounds on both crossings
+are in the Interface section.
+
+Throughput
+==========
+
+While a list streams, every tile performs one interaction per cycle, so the
+array performs 12 interactions per cycle at any T. You measure this at the
+west link. In steady state, with both banks full and the walker always valid,
+the link accepts records in bursts of one bank (512 records, one per cycle)
+and then waits until a bank is free. Over whole bank periods it accepts one
+list record every T cycles, and every record gives 12T interactions. The
+throughput is
+
+   interactions per cycle = 12T x (list records accepted) / cycles = 12.
+
+The sustained workload counts over two bank streams inside one group's list,
+from the first record accepted into a bank to the first record accepted into
+the bank two fills later. It prints the figure as ``FIGURE
+interactions_per_cycle``, and it must be at least 12.0.
+
+Between two groups the array is idle for the drain, the result slots and the
+next group's targets, about T + 2 + D + 24T cycles for full groups (220
+cycles at T = 8). A group of 1,536 list entries loses about 2% to this gap.
+
+Floorplan
+=========
+
+Tile outline
+------------
+
+The tile is a rectangle of width W and height 2W, with its west and east edges
+the long ones, at 58% utilization. At 27,000 cells, about 4,300 of them scan
+flip-flops (0.36 um² each as ``SDFHx1``), the standard cells take about
+4,150 um² after scan insertion, clock tree and repair. The core area is then
+4,150 / 0.58 = 7,155 um² = 2W², which gives W = 59.8 um. On the ASAP7 rows
+(0.270 um) and sites (0.054 um) the nearest outline is 59.94 by 119.88 um
+(1,110 sites wide and 444 rows high), at 57.8%. The outline follows
+the first synthesis.
+
+The register file sits across the middle of the tile. The pipeline head
+(subtractors, rounding, squares and sums) lies above it on the west side. The
+reciprocal square root and the products fill the north part, and the pipeline
+comes back down the east side to the FP32 adders, which lie directly below the
+register file. The write-back therefore spans only the height of the file.
+
+The list and target chains cross at the height of the register file, and the
+result chain runs along the south band. Each chain has its input pins on the
+west edge and its output pins on the east edge at the same height. The 373
+pins of each side edge take 15% of the 2,497 M4 tracks of a 119.88 um edge.
+``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and ``cfg_eps2``
+(27 pins) enter on the north edge. The tile routes on M1 to M6.
+
+Top arrangement
+---------------
+
+The tiles form a snake of three rows of four, in orientations R0 and MY only.
+
+.. code-block:: text
+
+          north: reg_*, clocks, resets, scan_*       (register block, crossings)
+     +--------+------+---+------+---+------+---+------+------+
+     |        | T8 > |   | T9 > |   | T10> |   | T11> | east | -> east_*
+     | SRAM   |------ row channel, at most 10 um -----|      |
+     | column | <T7  |   | <T6  |   | <T5  |   | <T4  | turn |
+     | and    |  MY  |   |  MY  |   |  MY  |   |  MY  | 0->1 |
+     | ctrl,  |------ row channel -------------------|      |
+     | turn   | T0 > |   | T1 > |   | T2 > |   | T3 > |      |
+     | 1->2   |      |   |      |   |      |   |      |      |
+     +--------+------+---+------+---+------+---+------+------+
+     west_* enter at the height of T0
+
+Row 0 (T0 to T3, R0) lies to the south, row 1 (T4 to T7, MY) in the middle
+and row 2 (T8 to T11, R0) to the north. The flipped middle row brings its west
+pins to the east side. The turn from row 0 to row 1 runs in the east strip and
+the turn from row 1 to row 2 in the west strip. Because each chain's pins are
+at the same height on both edges, a hop inside a row is a straight wire across
+its channel.
+
+The channels between tiles are at most 10 um wide and carry the broadcast of
+``cfg_eps2``, ``rst_n`` and ``scan_en`` besides the chain hops. A turn carries
+the 373 chain wires about 140 um up a 10 um strip on M3, M5 and M7. The strip
+has 277, 208 and 156 tracks on these layers, so a turn uses 58% of them.
+Repeaters in the strip drive it within one cycle.
+
+The four SRAMs (16.72 by 84.0 um each) stand in a column along the west edge,
+with their pins facing the controller. ``west_*`` enter on the west edge at
+the height of T0, ``east_*`` leave on the east edge at the height of T11, and
+the register port, clocks, resets and scan use the north edge. The top routes
+on M1 to M7 and keeps M8 and M9 for power.
+
+The tile array takes 4 x 59.94 + 3 x 10 = 270 um by 3 x 119.88 + 2 x 10 =
+380 um. With a west strip of about 45 um for the SRAM column, the controller
+and the turn, an east strip of about 25 um and a north strip of about 20 um,
+the top is about 340 by 400 um. The first placement corrects this estimate.
+
+Clock and power
+===============
+
+Clock
+-----
+
+The top's ``clk`` tree enters at the north edge and reaches the twelve tile
+clock pins within 15 ps of each other. The top's own registers are balanced to
+the tile pins' arrival plus the tile's internal insertion delay, so port
+registers at both levels see one mean arrival. The SRAM clock pins hang on
+that register tree behind their clock gates and have no tree of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item at SS
+     - Limit
+   * - Insertion delay inside the tile
+     - 250 ps
+   * - Insertion from the top's root to the tile clock pins
+     - 250 ps
+   * - Spread of arrival at the twelve tile clock pins
+     - 15 ps
+   * - Skew in the compute domain, across the hierarchy
+     - 100 ps
+
+Port budgets count from the mean clock arrival at the registers, so the
+insertion itself cancels. Its 5% derate and the unshared part of the tree
+remain, and they set the hold of every hop (see Timing budget). A flat timing
+run across the hierarchy measures the skew.
+
+``reg_clk`` has its own tree from the north edge to the register block.
+
+Power
+-----
+
+The tile grid uses M1 and M2 rails with straps on M5 and M6, and the tile's
+supply pins are on M6. The top joins them from M7 and carries a mesh on M8
+and M9. M5 straps over each SRAM reach its M4 supply pins.
+
+The static IR-drop limit of 2% per rail is shared between the levels, because
+their drops add. The tile's share is 0.5% and the top's 1.5%. The top is fed
+at the chip's bump sites only, never over all its straps. Each rail has sites
+on a 100 um pitch, the two rails are offset by 50 um, and each site is a point
+on an M9 strap.
+
+In the top's IR run the tiles are abstracts and draw no current of their own.
+To avoid an optimistic result, each tile's supply pins are loaded with the
+tile power of the sustained workload, taken from the tile's power run, and the
+top grid is sized from that estimate. Each SRAM counts 1.5 mW.
+
+An SRAM clocked at every edge would draw about 2.4 mW at 850 MHz (1.345 pJ
+per clock edge). With its clock gated by its access enable, a macro is clocked
+only when it is read or written. In steady streaming that is on average one
+cycle in T for each bank, well inside the 1.5 mW counted.
+
+Timing budget
+=============
+
+The budget of one pipeline stage at SS is derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item (SS, 0.63 V, 100 C)
+     - ps
+   * - Period
+     - 1,176
+   * - Setup uncertainty
+     - -35
+   * - 5% derate on about 1,000 ps of data
+     - -50
+   * - 5% derate on the unshared launch and capture clock paths (about
+       300 ps)
+     - -15
+   * - Clock-to-output of ``SDFHx1`` (68 to 85) and its setup (25 to 33), at
+       the high end
+     - -118
+   * - Skew inside a tile
+     - -20
+   * - Logic and wire in one stage
+     - about 940
+
+Stages are sized to about 940 ps of logic and wire. This may add one or two
+stages to P, which moves D with it. The accumulate loop stays at A = 4
+cycles.
+
+A hop from tile to tile is a wire between two flip-flops, so its hold check
+compares two events of one clock edge and no change of period repairs it
+(Clocking, propagation delay and the meaning of time, Deriving the hold
+inequality). The minimum input delay of a tile's chain inputs is the
+neighbour's clock-to-output at FF less 15 ps of pin skew and less the 5%
+derate on the unshared clock path, about 30 ps in all. Each hop's hold is then
+repaired inside the receiving tile, and no hold buffer falls into the
+channels. A flat hold run at FF checks every hop.
+
+The port budgets of both levels are in the Interface section.
+
+Scan
+====
+
+Scan flip-flops are swapped in and the chains stitched by the project's own
+OpenDB script, because the flow's scan commands fail on ASAP7. In ``shift``
+mode both clocks run at 100 MHz and ``scan_en`` opens every clock gate through
+its test enable. The two clock domains never share a chain, so no lockup latch
+is needed. No chain ends on a synchronizer's first stage.
+
+A tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``) that begin and end
+on its north edge. The top joins them in pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Top chain
+     - Clock
+     - Path
+   * - 2k + c (k = 0 to 11, c = 0, 1)
+     - ``clk``
+     - ``scan_in[2k+c]``, tile k chain 2c, tile k chain 2c + 1,
+       ``scan_out[2k+c]``
+   * - 24
+     - ``clk``
+     - the top's own compute flip-flops
+   * - 25
+     - ``reg_clk``
+     - the top's own register flip-flops
+
+In the RTL the tile's ``scan_out[2c]`` drives its ``scan_in[2c + 1]``. The
+tile's ``scan_out`` and the top's ``scan_out[25:24]`` are tied to 0 in the RTL
+and stitched in layout.
+
+No chain may hold more than 2,500 flip-flops. A tile at T = 8 has about 4,300
+flip-flops, about 1,075 per chain, so a joined top chain holds about 2,150. At
+T = 10 the register file grows by 448 flip-flops and a joined chain reaches
+about 2,370. A tile chain must stay at or below 1,250 flip-flops. Chain 24
+holds every flip-flop of the top's own compute logic, so that logic must also
+stay at or below 2,500 flip-flops.
