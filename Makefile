@@ -15,7 +15,7 @@ model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 cases:
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py --targets-per-tile 8
 
 # sign-off checks on the sources
 bench-tile:

@@ -65,6 +65,19 @@ def make_group(rng, target_count, entry_count, style):
     return targets, entries
 
 
+def sensitive_entries(targets, entries):
+    """Put one entry on the first target and one a unit away from the last.
+
+    Far pairs hide the softening value below BF16 resolution, so without these
+    a group would give the same results with a stale value.
+    """
+    x, y, z = targets[-1]
+    near = ((x + 1) & MASK32, y, z)
+    mass_bits = entries[0][1] if entries else 0x3F800000
+    middle = len(entries) // 2
+    return entries[:middle] + [(targets[0], mass_bits), (near, mass_bits)] + entries[middle:]
+
+
 # Tile stimulus
 
 class TileCase:
@@ -73,13 +86,19 @@ class TileCase:
         self.records = []
         self.groups = 0
         self.entries = 0
+        self.sensitive = False
 
     def eps2(self, value):
         self.records.append((fm.TILE_EPS2, 0, value))
+        self.sensitive = True
 
     def group(self, targets, entries, rng=None):
         """Load every slot (shuffled when rng is given), stream the list, read back."""
         slots = list(range(self.targets_per_tile))
+        # keep the short lists of the length cases as they are
+        if self.sensitive and len(entries) >= 4:
+            entries = sensitive_entries(targets, entries)
+        self.sensitive = False
         if rng is not None:
             rng.shuffle(slots)
         for slot in slots:
@@ -214,12 +233,18 @@ class TopCase:
         self.records = []
         self.group_sizes = []
         self.entries = 0
+        self.sensitive = False
 
     def op(self, code, payload=0):
         self.records.append((code, payload))
+        if code in (fm.TOP_EPS2, fm.TOP_EPS2_NOWAIT, fm.TOP_COMPUTE_RESET, fm.TOP_REGISTER_RESET):
+            self.sensitive = True
 
     def group(self, targets, entries, upper=None, last_on=None):
         """Send targets then the list; `last_on` is the index of a target sent with west_last."""
+        if self.sensitive and targets:
+            entries = sensitive_entries(targets, entries)
+            self.sensitive = False
         for index, position in enumerate(targets):
             junk = upper.getrandbits(32) if upper is not None else 0
             code = fm.TOP_TARGET_LAST if index == last_on else fm.TOP_TARGET

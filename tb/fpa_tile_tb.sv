@@ -1,0 +1,592 @@
+// Tile testbench
+`timescale 1ns/1ps
+
+module fpa_tile_tb;
+
+  import fpa_pkg::*;
+
+  localparam int T = TARGETS_PER_TILE;
+  localparam int D = TILE_DRAIN;
+  localparam int LIST_LATENCY = T + 2;
+  localparam int CHAIN_LATENCY = 2;
+  localparam int MAX_LINES = 1 << 16;
+  localparam int RING = 64;
+  localparam logic [15:0] EPS2_DEFAULT = 16'h3F80;
+
+  typedef struct packed {
+    logic         valid;
+    logic         last;
+    logic [127:0] data;
+  } list_record_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [3:0]  hop;
+    logic [3:0]  slot;
+    logic [95:0] data;
+  } target_record_t;
+
+  typedef struct packed {
+    logic         valid;
+    logic         full;
+    logic [3:0]   hop;
+    logic [3:0]   slot;
+    logic [127:0] data;
+    logic         readback;
+    logic [31:0]  line;
+  } result_record_t;
+
+  // run options
+  real         period_ns = 1.176;
+  string       test_name = "basic";
+  int unsigned seed = 1;
+
+  // dut ports
+  logic                 clk = 1'b0;
+  logic                 rst_n = 1'b0;
+  logic                 scan_en = 1'b0;
+  logic [SCAN_TILE-1:0] scan_in = '0;
+  logic [SCAN_TILE-1:0] scan_out;
+  logic [15:0]          cfg_eps2 = EPS2_DEFAULT;
+  logic                 list_in_valid = 1'b0;
+  logic                 list_in_last = 1'b0;
+  logic [127:0]         list_in_data = '0;
+  logic                 list_out_valid;
+  logic                 list_out_last;
+  logic [127:0]         list_out_data;
+  logic                 tgt_in_valid = 1'b0;
+  logic [3:0]           tgt_in_hop = '0;
+  logic [3:0]           tgt_in_slot = '0;
+  logic [95:0]          tgt_in_data = '0;
+  logic                 tgt_out_valid;
+  logic [3:0]           tgt_out_hop;
+  logic [3:0]           tgt_out_slot;
+  logic [95:0]          tgt_out_data;
+  logic                 res_in_valid = 1'b0;
+  logic                 res_in_full = 1'b0;
+  logic [3:0]           res_in_hop = '0;
+  logic [3:0]           res_in_slot = '0;
+  logic [127:0]         res_in_data = '0;
+  logic                 res_out_valid;
+  logic                 res_out_full;
+  logic [3:0]           res_out_hop;
+  logic [3:0]           res_out_slot;
+  logic [127:0]         res_out_data;
+
+  fpa_tile dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .cfg_eps2       (cfg_eps2),
+    .list_in_valid  (list_in_valid),
+    .list_in_last   (list_in_last),
+    .list_in_data   (list_in_data),
+    .list_out_valid (list_out_valid),
+    .list_out_last  (list_out_last),
+    .list_out_data  (list_out_data),
+    .tgt_in_valid   (tgt_in_valid),
+    .tgt_in_hop     (tgt_in_hop),
+    .tgt_in_slot    (tgt_in_slot),
+    .tgt_in_data    (tgt_in_data),
+    .tgt_out_valid  (tgt_out_valid),
+    .tgt_out_hop    (tgt_out_hop),
+    .tgt_out_slot   (tgt_out_slot),
+    .tgt_out_data   (tgt_out_data),
+    .res_in_valid   (res_in_valid),
+    .res_in_full    (res_in_full),
+    .res_in_hop     (res_in_hop),
+    .res_in_slot    (res_in_slot),
+    .res_in_data    (res_in_data),
+    .res_out_valid  (res_out_valid),
+    .res_out_full   (res_out_full),
+    .res_out_hop    (res_out_hop),
+    .res_out_slot   (res_out_slot),
+    .res_out_data   (res_out_data)
+  );
+
+  // case vectors
+  logic [135:0] stimulus [MAX_LINES];
+  logic [131:0] expected [MAX_LINES];
+  int           stimulus_count;
+  int           expected_count;
+
+  // expected chain outputs, indexed by cycle
+  list_record_t   list_ring [RING];
+  target_record_t target_ring [RING];
+  result_record_t result_ring [RING];
+  int             readback_line_at [RING];
+
+  // cycle phases
+  event drive_tick;
+  event fill_tick;
+  event check_tick;
+  int   cycle = 0;
+
+  // reset windows
+  int ignore_from = 0;
+  int ignore_to = 3;
+  int quiet_from = 2;
+  int quiet_to = 3;
+  int check_from = 3;
+
+  // sequencing state
+  int last_target_cycle;
+  int last_entry_cycle;
+  int last_read_cycle;
+  int drain_cycle;
+  int eps2_cycle;
+  bit in_list;
+  int next_line;
+  int groups_done;
+
+  // traffic mix
+  int pass_percent;
+  int readback_gap_max;
+  int drain_extra_max;
+
+  // counters
+  int errors = 0;
+  int list_checked = 0;
+  int targets_passed = 0;
+  int results_passed = 0;
+  int results_read = 0;
+  int unsigned rng_state;
+
+  // random numbers
+  function automatic int unsigned random_word();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic logic [127:0] random_wide();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  function automatic int max2(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // error reporting
+  event stop_event;
+
+  task automatic fail_now(string message);
+    $display("error: cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL (%s, seed %0d)", test_name, seed);
+    $finish;
+    @(stop_event);
+  endtask
+
+  task automatic error(string message);
+    $display("error: cycle %0d: %s", cycle, message);
+    errors++;
+    if (errors >= 8) begin
+      $display("BENCH FAIL (%s, seed %0d): %0d errors", test_name, seed, errors);
+      $finish;
+      @(stop_event);
+    end
+  endtask
+
+  // vector loading
+  task automatic load_case(string name);
+    string stimulus_path;
+    string expected_path;
+    int    handle;
+
+    stimulus_path = $sformatf("tests/cases/tile/%s/stimulus.hex", name);
+    expected_path = $sformatf("tests/cases/tile/%s/expected.hex", name);
+    foreach (stimulus[i]) stimulus[i] = '0;
+    foreach (expected[i]) expected[i] = '0;
+
+    handle = $fopen(stimulus_path, "r");
+    if (handle == 0) fail_now($sformatf("cannot open %s", stimulus_path));
+    $fclose(handle);
+    handle = $fopen(expected_path, "r");
+    if (handle == 0) fail_now($sformatf("cannot open %s", expected_path));
+    $fclose(handle);
+
+    $readmemh(stimulus_path, stimulus);
+    $readmemh(expected_path, expected);
+
+    stimulus_count = -1;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      if (stimulus[i][135:132] == 4'hF) begin
+        stimulus_count = i;
+        break;
+      end
+    end
+    if (stimulus_count < 0) fail_now($sformatf("%s has no end record", stimulus_path));
+
+    expected_count = -1;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      if (expected[i] == {132{1'b1}}) begin
+        expected_count = i;
+        break;
+      end
+    end
+    if (expected_count < 0) fail_now($sformatf("%s has no end line", expected_path));
+    $display("tile bench: case %s, %0d records, %0d results", name, stimulus_count, expected_count);
+  endtask
+
+  // sequencing state after reset
+  task automatic restart_sequence();
+    last_target_cycle = -1000;
+    last_entry_cycle = -1000;
+    last_read_cycle = -1000;
+    drain_cycle = 0;
+    eps2_cycle = -1000;
+    in_list = 0;
+    next_line = 0;
+    groups_done = 0;
+  endtask
+
+  task automatic wait_until(int target_cycle);
+    while (cycle < target_cycle) @(drive_tick);
+  endtask
+
+  // Inputs change a tenth of a period after the edge and outputs are sampled at four tenths,
+  // so no bench assignment meets a clock edge. Idle chain inputs carry random fields, so a
+  // valid bit that is ignored shows as a mismatch.
+  task automatic run_clock();
+    forever #(period_ns / 2.0) clk = ~clk;
+  endtask
+
+  task automatic run_phases();
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(period_ns * 0.05);
+      list_in_valid = 1'b0;
+      list_in_last = random_word() % 2;
+      list_in_data = random_wide();
+      tgt_in_valid = 1'b0;
+      tgt_in_hop = random_word() % 16;
+      tgt_in_slot = random_word() % 16;
+      tgt_in_data = random_wide();
+      res_in_valid = 1'b0;
+      res_in_full = random_word() % 2;
+      res_in_hop = random_word() % 16;
+      res_in_slot = random_word() % 16;
+      res_in_data = random_wide();
+      #(period_ns * 0.05);
+      -> drive_tick;
+      #(period_ns * 0.15);
+      -> fill_tick;
+      #(period_ns * 0.15);
+      -> check_tick;
+    end
+  endtask
+
+  // pass-through records on free chain cycles
+  always @(fill_tick) begin
+    if (!tgt_in_valid && chance(pass_percent)) begin
+      tgt_in_valid = 1'b1;
+      tgt_in_hop = 4'(random_range(1, 15));
+      tgt_in_slot = random_word() % 16;
+      tgt_in_data = random_wide();
+    end
+    if (!res_in_valid && chance(pass_percent)) begin
+      res_in_valid = 1'b1;
+      res_in_full = chance(50);
+      res_in_hop = res_in_full ? 4'(random_word() % 16) : 4'(random_range(1, 15));
+      res_in_slot = random_word() % 16;
+      res_in_data = random_wide();
+    end
+  end
+
+  // output checks and expectations
+  always @(check_tick) begin
+    int now;
+    int later;
+    list_record_t   list_expect;
+    target_record_t target_expect;
+    result_record_t result_expect;
+
+    now = cycle % RING;
+    list_expect = list_ring[now];
+    target_expect = target_ring[now];
+    result_expect = result_ring[now];
+    list_ring[now] = '0;
+    target_ring[now] = '0;
+    result_ring[now] = '0;
+
+    // check unknowns after reset
+    if (cycle >= check_from && $isunknown({list_out_valid, tgt_out_valid, res_out_valid}))
+      error("valid output unknown");
+
+    // check outputs quiet in reset
+    if (cycle >= quiet_from && cycle <= quiet_to) begin
+      if (list_out_valid || tgt_out_valid || res_out_valid)
+        error($sformatf("output valid during reset (list %b, target %b, result %b)",
+                        list_out_valid, tgt_out_valid, res_out_valid));
+    end else if (cycle >= check_from) begin
+
+      // compare list chain
+      if (list_out_valid !== list_expect.valid) begin
+        error($sformatf("list_out_valid %b, expected %b", list_out_valid, list_expect.valid));
+      end else if (list_expect.valid) begin
+        if (list_out_last !== list_expect.last || list_out_data !== list_expect.data)
+          error($sformatf("list entry out: last %b data %h, expected last %b data %h",
+                          list_out_last, list_out_data, list_expect.last, list_expect.data));
+        list_checked++;
+      end
+
+      // compare target chain
+      if (tgt_out_valid !== target_expect.valid) begin
+        error($sformatf("tgt_out_valid %b, expected %b", tgt_out_valid, target_expect.valid));
+      end else if (target_expect.valid) begin
+        if (tgt_out_hop !== target_expect.hop || tgt_out_slot !== target_expect.slot ||
+            tgt_out_data !== target_expect.data)
+          error($sformatf("target out: hop %0d slot %0d data %h, expected hop %0d slot %0d data %h",
+                          tgt_out_hop, tgt_out_slot, tgt_out_data,
+                          target_expect.hop, target_expect.slot, target_expect.data));
+        targets_passed++;
+      end
+
+      // compare result chain
+      if (res_out_valid !== result_expect.valid) begin
+        error($sformatf("res_out_valid %b, expected %b", res_out_valid, result_expect.valid));
+      end else if (result_expect.valid) begin
+        if (res_out_full !== result_expect.full || res_out_hop !== result_expect.hop ||
+            res_out_slot !== result_expect.slot || res_out_data !== result_expect.data) begin
+          if (result_expect.readback)
+            error($sformatf("result line %0d slot %0d: got full %b hop %0d slot %0d {pot az ay ax} %h_%h_%h_%h, expected %h_%h_%h_%h",
+                            result_expect.line, result_expect.slot, res_out_full, res_out_hop, res_out_slot,
+                            res_out_data[127:96], res_out_data[95:64], res_out_data[63:32], res_out_data[31:0],
+                            result_expect.data[127:96], result_expect.data[95:64],
+                            result_expect.data[63:32], result_expect.data[31:0]));
+          else
+            error($sformatf("result passing through: full %b hop %0d slot %0d data %h, expected full %b hop %0d slot %0d data %h",
+                            res_out_full, res_out_hop, res_out_slot, res_out_data,
+                            result_expect.full, result_expect.hop, result_expect.slot, result_expect.data));
+        end
+        if (result_expect.readback) results_read++;
+        else results_passed++;
+      end
+    end
+
+    // schedule outputs for this cycle's inputs
+    if (cycle < ignore_from || cycle > ignore_to) begin
+      if (list_in_valid) begin
+        later = (cycle + LIST_LATENCY) % RING;
+        if (list_ring[later].valid) fail_now("list entries closer than the dwell time");
+        list_ring[later] = {1'b1, list_in_last, list_in_data};
+      end
+      if (tgt_in_valid && tgt_in_hop != 0) begin
+        later = (cycle + CHAIN_LATENCY) % RING;
+        target_ring[later] = {1'b1, tgt_in_hop - 4'd1, tgt_in_slot, tgt_in_data};
+      end
+      if (res_in_valid) begin
+        later = (cycle + CHAIN_LATENCY) % RING;
+        if (res_in_full)
+          result_ring[later] = {1'b1, 1'b1, res_in_hop, res_in_slot, res_in_data, 1'b0, 32'd0};
+        else if (res_in_hop != 0)
+          result_ring[later] = {1'b1, 1'b0, res_in_hop - 4'd1, res_in_slot, res_in_data, 1'b0, 32'd0};
+        else
+          result_ring[later] = {1'b1, 1'b1, 4'd0, res_in_slot, expected[readback_line_at[now]][127:0],
+                                1'b1, 32'(readback_line_at[now])};
+      end
+    end
+  end
+
+  // The tile registers rst_n at its pin. Inputs from the cycle of the fall to the cycle of
+  // the rise are lost, and outputs are low from two cycles after the fall to one after the rise.
+  task automatic pulse_reset(int low_cycles);
+    int fall;
+    fall = cycle;
+    rst_n = 1'b0;
+    ignore_from = fall;
+    ignore_to = fall + low_cycles;
+    quiet_from = fall + 2;
+    quiet_to = fall + low_cycles + 1;
+    for (int i = 0; i < RING; i++) begin
+      if (((i - fall) % RING + RING) % RING >= 2) begin
+        list_ring[i] = '0;
+        target_ring[i] = '0;
+        result_ring[i] = '0;
+      end
+    end
+    repeat (low_cycles) @(drive_tick);
+    rst_n = 1'b1;
+    $display("tile bench: reset low in cycles %0d to %0d, released in cycle %0d", fall, cycle - 1, cycle);
+    @(drive_tick);
+    restart_sequence();
+  endtask
+
+  // play a case, or only its first stop_entries list entries
+  task automatic play_case(int stop_entries);
+    int entries;
+    int index;
+    logic [3:0] op;
+    logic [3:0] slot;
+    logic [127:0] payload;
+    int earliest;
+
+    entries = 0;
+    for (index = 0; index < stimulus_count; index++) begin
+      op = stimulus[index][135:132];
+      slot = stimulus[index][131:128];
+      payload = stimulus[index][127:0];
+      case (op)
+
+        // softening between groups
+        4'd4: begin
+          if (in_list) fail_now($sformatf("record %0d: softening change inside a list", index));
+          wait_until(drain_cycle);
+          cfg_eps2 = payload[15:0];
+          eps2_cycle = cycle;
+        end
+
+        // target load
+        4'd0: begin
+          if (in_list) fail_now($sformatf("record %0d: target load inside a list", index));
+          wait_until(max2(max2(drain_cycle, last_read_cycle + 1), last_target_cycle + 1));
+          tgt_in_valid = 1'b1;
+          tgt_in_hop = 4'd0;
+          tgt_in_slot = slot;
+          tgt_in_data = payload[95:0];
+          last_target_cycle = cycle;
+        end
+
+        // list entry, exactly T cycles after the previous one inside a list
+        4'd1, 4'd2: begin
+          if (in_list) begin
+            earliest = last_entry_cycle + T;
+          end else begin
+            earliest = max2(last_entry_cycle + T, last_target_cycle + 1 + random_range(0, 2));
+            earliest = max2(earliest, eps2_cycle + 1);
+          end
+          wait_until(earliest);
+          if (cycle != earliest) fail_now("list entry issued late");
+          list_in_valid = 1'b1;
+          list_in_last = (op == 4'd2);
+          list_in_data = payload;
+          last_entry_cycle = cycle;
+          in_list = (op == 4'd1);
+          if (op == 4'd2) drain_cycle = cycle + LIST_LATENCY + D;
+          entries++;
+          if (stop_entries > 0 && entries == stop_entries) return;
+        end
+
+        // read back every slot from the drain cycle on
+        4'd5: begin
+          if (in_list) fail_now($sformatf("record %0d: read-back inside a list", index));
+          wait_until(drain_cycle + (chance(75) ? 0 : random_range(1, drain_extra_max)));
+          for (int k = 0; k < T; k++) begin
+            if (k > 0) wait_until(cycle + 1 + (chance(70) ? 0 : random_range(1, readback_gap_max)));
+            if (next_line >= expected_count) fail_now("more read-backs than expected lines");
+            if (expected[next_line][131:128] != 4'(k))
+              fail_now($sformatf("expected line %0d is for slot %0d, read-back slot %0d",
+                                 next_line, expected[next_line][131:128], k));
+            res_in_valid = 1'b1;
+            res_in_full = 1'b0;
+            res_in_hop = 4'd0;
+            res_in_slot = 4'(k);
+            res_in_data = random_wide();
+            readback_line_at[cycle % RING] = next_line;
+            next_line++;
+          end
+          last_read_cycle = cycle;
+          groups_done++;
+          $display("tile bench: cycle %0d: group %0d read back", cycle, groups_done);
+        end
+
+        4'd15: return;
+
+        default: fail_now($sformatf("record %0d: unknown operation %0d", index, op));
+      endcase
+    end
+  endtask
+
+  // watchdog
+  task automatic run_watchdog(int limit_cycles);
+    wait (cycle >= limit_cycles);
+    fail_now($sformatf("watchdog: no end after %0d cycles", limit_cycles));
+  endtask
+
+  initial begin
+    string case_name;
+    int    stop_entries;
+    int    total_entries;
+
+    // read options
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (rng_state == 0) rng_state = 1;
+    pass_percent = (seed % 4) * 30;
+    readback_gap_max = 1 + seed % 3;
+    drain_extra_max = 1 + seed % 6;
+    if (test_name == "basic") pass_percent = 60;
+    if (test_name == "workload") pass_percent = 90;
+
+    case (test_name)
+      "basic", "one_entry", "back_to_back", "specials", "list_lengths", "reset_mid", "workload":
+        case_name = test_name;
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    load_case(case_name);
+    $display("tile bench: T %0d, drain %0d cycles, clock %.3f ns, seed %0d, pass-through %0d%%",
+             T, D, period_ns, seed, pass_percent);
+
+    fork
+      run_clock();
+      run_phases();
+      run_watchdog(64 * stimulus_count + 20000);
+    join_none
+
+    // release reset
+    restart_sequence();
+    repeat (6) @(drive_tick);
+    rst_n = 1'b1;
+    quiet_to = cycle + 1;
+    ignore_to = cycle;
+    $display("tile bench: reset released in cycle %0d", cycle);
+    @(drive_tick);
+
+    // traffic, reset mid-stream, and the whole case again from the first cycle after release
+    if (test_name == "reset_mid") begin
+      total_entries = 0;
+      for (int i = 0; i < stimulus_count; i++)
+        if (stimulus[i][135:132] == 4'd1 || stimulus[i][135:132] == 4'd2) total_entries++;
+      stop_entries = random_range(2, total_entries / 2);
+      play_case(stop_entries);
+      $display("tile bench: cycle %0d: reset after %0d list entries", cycle, stop_entries);
+      repeat (random_range(0, T - 1)) @(drive_tick);
+      pulse_reset(random_range(1, 6));
+    end
+    play_case(0);
+
+    // drain and check
+    pass_percent = 0;
+    wait_until(cycle + LIST_LATENCY + CHAIN_LATENCY + 4);
+    @(check_tick);
+    foreach (list_ring[i])
+      if (list_ring[i].valid || target_ring[i].valid || result_ring[i].valid)
+        error("output still outstanding at the end");
+    if (next_line != expected_count)
+      error($sformatf("%0d results read back, %0d expected", next_line, expected_count));
+    $display("tile bench: %0d results compared, %0d list entries, %0d targets and %0d results passed through",
+             results_read, list_checked, targets_passed, results_passed);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors > 0) begin
+      $display("BENCH FAIL (%s, seed %0d): %0d errors", test_name, seed, errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

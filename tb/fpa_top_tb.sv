@@ -1,0 +1,929 @@
+// Array testbench
+`timescale 1ns/1ps
+
+module fpa_top_tb;
+
+  import fpa_pkg::*;
+
+  localparam int T = TARGETS_PER_TILE;
+  localparam int GROUP_SIZE = GROUP_TARGETS;
+  localparam int MAX_LINES = 1 << 14;
+  localparam int MAX_GROUPS = 256;
+  localparam int MAX_SEGMENTS = 1024;
+  localparam real REG_PERIOD_NS = 5.0;
+  localparam logic [31:0] ID_VALUE = 32'h4650_4100 | 32'(T);
+  localparam logic [15:0] EPS2_RESET = 16'h3F80;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_EPS2 = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_GROUPS = 12'h00C;
+  localparam logic [11:0] ADDR_INTERACTIONS = 12'h010;
+
+  // status bits
+  localparam int COMPUTE_RESET = 0;
+  localparam int CONFIG_PENDING = 1;
+  localparam int ORPHAN = 2;
+  localparam int OVERFLOW = 3;
+  localparam int LAST_ON_TARGET = 4;
+  localparam int NONFINITE = 5;
+  localparam logic [31:0] STICKY_MASK = 32'h3C;
+
+  // run options
+  real         period_ns = 1.176;
+  string       test_name = "basic";
+  string       name_of_case;
+  int unsigned seed = 1;
+
+  // dut ports
+  logic                clk = 1'b0;
+  logic                reg_clk = 1'b0;
+  logic                rst_n = 1'b0;
+  logic                reg_rst_n = 1'b0;
+  logic                scan_en = 1'b0;
+  logic [SCAN_TOP-1:0] scan_in = '0;
+  logic [SCAN_TOP-1:0] scan_out;
+  logic                west_valid = 1'b0;
+  logic                west_kind = 1'b0;
+  logic                west_last = 1'b0;
+  logic [127:0]        west_data = '0;
+  logic                west_ready;
+  logic                east_valid;
+  logic                east_last;
+  logic [127:0]        east_data;
+  logic                east_credit = 1'b0;
+  logic                reg_req = 1'b0;
+  logic                reg_we = 1'b0;
+  logic [11:0]         reg_addr = '0;
+  logic [31:0]         reg_wdata = '0;
+  logic                reg_ack;
+  logic [31:0]         reg_rdata;
+
+  fpa_top dut (
+    .clk         (clk),
+    .reg_clk     (reg_clk),
+    .rst_n       (rst_n),
+    .reg_rst_n   (reg_rst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .west_valid  (west_valid),
+    .west_kind   (west_kind),
+    .west_last   (west_last),
+    .west_data   (west_data),
+    .west_ready  (west_ready),
+    .east_valid  (east_valid),
+    .east_last   (east_last),
+    .east_data   (east_data),
+    .east_credit (east_credit),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata)
+  );
+
+  // case vectors
+  logic [135:0] stimulus [MAX_LINES];
+  logic [131:0] expected [MAX_LINES];
+  int           stimulus_count;
+  int           expected_count;
+
+  // groups and compute-reset epochs from the vectors
+  int group_count;
+  int group_first_line [MAX_GROUPS];
+  int group_lines [MAX_GROUPS];
+  int group_entries [MAX_GROUPS];
+  int epoch_first_group [MAX_GROUPS];
+  int epoch_count;
+  int line_group [MAX_LINES];
+
+  // cycle phases
+  event drive_tick;
+  event check_tick;
+  event reg_tick;
+  event reg_check_tick;
+  int   cycle = 0;
+  int   reg_cycle = 0;
+  bit   west_clear = 0;
+
+  // reset windows
+  int quiet_from = 4;
+  int quiet_to = 1 << 30;
+  int spurious_from = 3;
+  int spurious_to = 1 << 30;
+  int reg_quiet_from = 4;
+  int reg_quiet_to = 1 << 30;
+  bit reg_released = 0;
+
+  // east link and credits of the current epoch
+  int epoch = 0;
+  int epoch_end_line = 0;
+  int next_line = 0;
+  int granted = 0;
+  int received = 0;
+  int needed = 0;
+  bit credit_enabled = 0;
+  bit credit_counted = 0;
+  int credit_start = 1 << 30;
+  int credit_percent;
+  int credit_limit;
+  bit spurious_credits;
+  bit first_credit_forced;
+  int results_total = 0;
+  int groups_finished = 0;
+
+  // west link
+  int  gap_percent;
+  int  gap_max;
+  bit  fast_group = 0;
+  int  reset_rise = 0;
+  bit  group_open = 0;
+  int  open_targets = 0;
+  int  closed_groups = 0;
+  int  last_accept_cycle = 0;
+  int  accepted_total = 0;
+  int  accept_cycles [$];
+
+  // list buffer segments mirrored for the throughput window
+  int  segment_count = 0;
+  bit  segment_open = 0;
+  int  segment_group [MAX_SEGMENTS];
+  int  segment_records [MAX_SEGMENTS];
+  int  segment_targets [MAX_SEGMENTS];
+  int  segment_start [MAX_SEGMENTS];
+
+  // register port
+  int          reg_phase = 0;
+  logic [15:0] eps2_value = EPS2_RESET;
+  bit          config_wait = 0;
+  real         write_start_ns = -1.0;
+  real         previous_write_ns = -1.0;
+  logic [31:0] sticky_expected = '0;
+  logic [31:0] sticky_known = STICKY_MASK;
+
+  // counters
+  int errors = 0;
+  int unsigned rng_state;
+
+  // random numbers
+  function automatic int unsigned random_word();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic logic [127:0] random_wide();
+    return {random_word(), random_word(), random_word(), random_word()};
+  endfunction
+
+  // error reporting
+  event stop_event;
+
+  task automatic fail_now(string message);
+    $display("error: cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL (%s, seed %0d)", test_name, seed);
+    $finish;
+    @(stop_event);
+  endtask
+
+  task automatic error(string message);
+    $display("error: cycle %0d: %s", cycle, message);
+    errors++;
+    if (errors >= 8) begin
+      $display("BENCH FAIL (%s, seed %0d): %0d errors", test_name, seed, errors);
+      $finish;
+      @(stop_event);
+    end
+  endtask
+
+  // vector loading
+  task automatic load_case(string name);
+    string stimulus_path;
+    string expected_path;
+    int    handle;
+
+    stimulus_path = $sformatf("tests/cases/top/%s/stimulus.hex", name);
+    expected_path = $sformatf("tests/cases/top/%s/expected.hex", name);
+    foreach (stimulus[i]) stimulus[i] = '0;
+    foreach (expected[i]) expected[i] = '0;
+
+    handle = $fopen(stimulus_path, "r");
+    if (handle == 0) fail_now($sformatf("cannot open %s", stimulus_path));
+    $fclose(handle);
+    handle = $fopen(expected_path, "r");
+    if (handle == 0) fail_now($sformatf("cannot open %s", expected_path));
+    $fclose(handle);
+
+    $readmemh(stimulus_path, stimulus);
+    $readmemh(expected_path, expected);
+
+    stimulus_count = -1;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      if (stimulus[i][135:132] == 4'hF) begin
+        stimulus_count = i;
+        break;
+      end
+    end
+    if (stimulus_count < 0) fail_now($sformatf("%s has no end record", stimulus_path));
+
+    expected_count = -1;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      if (expected[i] == {132{1'b1}}) begin
+        expected_count = i;
+        break;
+      end
+    end
+    if (expected_count < 0) fail_now($sformatf("%s has no end line", expected_path));
+  endtask
+
+  // group, entry and epoch counts of the case
+  task automatic parse_case();
+    bit open;
+    int groups;
+    int first;
+
+    open = 0;
+    groups = 0;
+    epoch_count = 1;
+    epoch_first_group[0] = 0;
+    for (int i = 0; i < stimulus_count; i++) begin
+      case (stimulus[i][135:132])
+        4'd0, 4'd3: begin
+          if (!open) begin
+            if (groups == MAX_GROUPS) fail_now("too many groups");
+            group_entries[groups] = 0;
+          end
+          open = 1;
+        end
+        4'd1, 4'd2: begin
+          if (open) begin
+            group_entries[groups]++;
+            if (stimulus[i][135:132] == 4'd2) begin
+              open = 0;
+              groups++;
+            end
+          end
+        end
+        4'd8: begin
+          if (open) fail_now($sformatf("record %0d: compute reset inside a group", i));
+          epoch_first_group[epoch_count] = groups;
+          epoch_count++;
+        end
+        4'd4, 4'd5, 4'd9: ;
+        default: fail_now($sformatf("record %0d: unknown operation %0d", i, stimulus[i][135:132]));
+      endcase
+    end
+    if (open) fail_now("stimulus ends inside a group");
+    group_count = groups;
+    epoch_first_group[epoch_count] = groups;
+
+    // split the expected lines at each east_last
+    groups = 0;
+    first = 0;
+    for (int i = 0; i < expected_count; i++) begin
+      line_group[i] = groups;
+      if (expected[i][128]) begin
+        if (groups == MAX_GROUPS) fail_now("too many result groups");
+        group_first_line[groups] = first;
+        group_lines[groups] = i + 1 - first;
+        groups++;
+        first = i + 1;
+      end
+    end
+    if (first != expected_count) fail_now("expected results end without east_last");
+    if (groups != group_count)
+      fail_now($sformatf("stimulus has %0d groups, expected results have %0d", group_count, groups));
+    line_group[expected_count] = group_count;
+    group_first_line[group_count] = expected_count;
+    $display("top bench: case %s, %0d records, %0d groups, %0d results, %0d compute reset epochs",
+             name_of_case, stimulus_count, group_count, expected_count, epoch_count);
+  endtask
+
+  // clocks
+  task automatic run_clock();
+    forever #(period_ns / 2.0) clk = ~clk;
+  endtask
+
+  task automatic run_reg_clock(real phase_ns);
+    #(phase_ns);
+    forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+  endtask
+
+  // Inputs change a tenth of a period after the edge and outputs are sampled at four tenths,
+  // so no bench assignment meets a clock edge.
+  task automatic run_phases();
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(period_ns * 0.05);
+      if (west_clear) begin
+        west_valid = 1'b0;
+        west_kind = random_word() % 2;
+        west_last = random_word() % 2;
+        west_data = random_wide();
+        west_clear = 0;
+      end
+      #(period_ns * 0.05);
+      -> drive_tick;
+      #(period_ns * 0.3);
+      -> check_tick;
+    end
+  endtask
+
+  // register clock phases
+  task automatic run_reg_phases();
+    forever begin
+      @(posedge reg_clk);
+      reg_cycle++;
+      #(REG_PERIOD_NS * 0.2);
+      -> reg_tick;
+      #(REG_PERIOD_NS * 0.4);
+      -> reg_check_tick;
+    end
+  endtask
+
+  // The block ignores credit pulses from the fourth edge after rst_n falls to the third edge
+  // after it rises. Such pulses are sent only in some runs and are never counted as granted.
+  always @(drive_tick) begin
+    east_credit = 1'b0;
+    credit_counted = 0;
+    if (spurious_credits && cycle >= spurious_from && cycle <= spurious_to && chance(30)) begin
+      east_credit = 1'b1;
+    end else if (credit_enabled && cycle >= credit_start && granted < needed &&
+                 granted - received < credit_limit) begin
+      if ((first_credit_forced && cycle == credit_start) || chance(credit_percent)) begin
+        east_credit = 1'b1;
+        credit_counted = 1;
+        granted++;
+      end
+    end
+  end
+
+  // check results, and outputs low while the compute domain is in reset
+  always @(check_tick) begin
+    int granted_before;
+
+    if (cycle >= quiet_from && cycle <= quiet_to) begin
+      if (west_ready !== 1'b0 || east_valid !== 1'b0)
+        error($sformatf("compute reset: west_ready %b, east_valid %b", west_ready, east_valid));
+    end else if (cycle >= 4 && $isunknown({west_ready, east_valid})) begin
+      error("west_ready or east_valid unknown");
+    end else if (cycle >= 4 && east_valid) begin
+      granted_before = granted - (credit_counted ? 1 : 0);
+      received++;
+      if (received > granted_before)
+        error($sformatf("result %0d sent with %0d credits granted", received, granted_before));
+      if (next_line >= epoch_end_line) begin
+        error($sformatf("unexpected result: last %b data %h", east_last, east_data));
+      end else begin
+        if (east_last !== expected[next_line][128] || east_data !== expected[next_line][127:0])
+          error($sformatf("result line %0d (group %0d): last %b {pot az ay ax} %h_%h_%h_%h, expected last %b %h_%h_%h_%h",
+                          next_line, line_group[next_line], east_last,
+                          east_data[127:96], east_data[95:64], east_data[63:32], east_data[31:0],
+                          expected[next_line][128], expected[next_line][127:96], expected[next_line][95:64],
+                          expected[next_line][63:32], expected[next_line][31:0]));
+        for (int field = 0; field < 4; field++)
+          if (east_data[32 * field + 23 +: 8] == 8'hFF) sticky_expected[NONFINITE] = 1'b1;
+        results_total++;
+        if (expected[next_line][128]) begin
+          groups_finished++;
+          $display("top bench: cycle %0d: group %0d complete, %0d results", cycle, line_group[next_line],
+                   group_lines[line_group[next_line]]);
+        end
+        next_line++;
+      end
+    end
+  end
+
+  // register acknowledge rules
+  always @(reg_check_tick) begin
+    if (reg_cycle >= reg_quiet_from && reg_cycle <= reg_quiet_to) begin
+      if (reg_ack !== 1'b0) error("reg_ack high during register reset");
+    end else if (reg_cycle > reg_quiet_to && reg_phase == 0 && reg_ack !== 1'b0) begin
+      error("reg_ack high with no request");
+    end
+  end
+
+  // four-phase register access
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] write_data, output logic [31:0] read_data);
+    int waited;
+
+    wait (reg_released);
+    @(reg_tick);
+    reg_we = write;
+    reg_addr = address | 12'(random_word() % 4);
+    reg_wdata = write_data;
+    reg_req = 1'b1;
+    reg_phase = 1;
+    if (write && address == ADDR_EPS2) begin
+      previous_write_ns = write_start_ns;
+      write_start_ns = $realtime;
+    end
+    waited = 0;
+    do begin
+      @(reg_tick);
+      waited++;
+      if (waited > 64) fail_now($sformatf("no reg_ack for address %h", address));
+    end while (reg_ack !== 1'b1);
+    read_data = reg_rdata;
+    if (write && read_data !== 32'h0) error($sformatf("write to %h returned read data %h", address, read_data));
+    reg_req = 1'b0;
+    reg_phase = 2;
+    reg_we = random_word() % 2;
+    reg_addr = 12'(random_word());
+    reg_wdata = random_word();
+    waited = 0;
+    do begin
+      @(reg_tick);
+      waited++;
+      if (waited > 64) fail_now($sformatf("reg_ack stays high for address %h", address));
+    end while (reg_ack !== 1'b0);
+    reg_phase = 0;
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] read_data);
+    reg_access(1'b0, address, 32'(random_word()), read_data);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] write_data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, write_data, ignored);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] value, string what);
+    logic [31:0] read_data;
+    reg_read(address, read_data);
+    if (read_data !== value) error($sformatf("%s: read %h, expected %h", what, read_data, value));
+  endtask
+
+  // poll STATUS until the given bits read as wanted
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] status;
+    int          reads;
+    reads = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      reads++;
+      if (reads > 200) fail_now($sformatf("STATUS %h never shows %s", status, what));
+    end while ((status & mask) !== value);
+  endtask
+
+  // wait until the first `count` groups have left or been dropped
+  task automatic wait_groups(int count);
+    while (line_group[next_line] < count) @(check_tick);
+  endtask
+
+  task automatic wait_until(int target_cycle);
+    while (cycle < target_cycle) @(drive_tick);
+  endtask
+
+  // new compute epoch after a reset
+  task automatic start_epoch(int rise_cycle);
+    int first_line;
+    first_line = group_first_line[epoch_first_group[epoch]];
+    if (next_line < first_line) begin
+      $display("top bench: cycle %0d: groups %0d to %0d dropped by the compute reset", cycle,
+               line_group[next_line], epoch_first_group[epoch] - 1);
+    end
+    next_line = first_line;
+    epoch_end_line = group_first_line[epoch_first_group[epoch + 1]];
+    needed = epoch_end_line - first_line;
+    granted = 0;
+    received = 0;
+    credit_start = rise_cycle + 7;
+    reset_rise = rise_cycle;
+    credit_enabled = 1;
+  endtask
+
+  // sticky bits seen before a reset may or may not survive it
+  task automatic forget_sticky();
+    sticky_known = sticky_known & ~sticky_expected;
+  endtask
+
+  // west walker
+  task automatic send_west(logic kind, logic last, logic [127:0] data, logic [3:0] op);
+    int gap;
+    gap = (fast_group || !chance(gap_percent)) ? 0 : random_range(1, gap_max);
+    repeat (gap) @(drive_tick);
+    @(drive_tick);
+    west_valid = 1'b1;
+    west_kind = kind;
+    west_last = last;
+    west_data = data;
+    do @(check_tick); while (west_ready !== 1'b1);
+    west_clear = 1;
+    if (fast_group && (op == 4'd0 || op == 4'd3) && !group_open)
+      $display("top bench: cycle %0d: first record taken, cycle %0d after rst_n rose", cycle, cycle - reset_rise + 1);
+    last_accept_cycle = cycle;
+    accepted_total++;
+    accept_cycles.push_back(cycle);
+    record_accepted(op);
+  endtask
+
+  // mirror of groups, events and bank segments
+  task automatic record_accepted(logic [3:0] op);
+    bit stored;
+    bit ends_group;
+    stored = 0;
+    ends_group = 0;
+    if (op == 4'd0 || op == 4'd3) begin
+      if (op == 4'd3) sticky_expected[LAST_ON_TARGET] = 1'b1;
+      if (!group_open) open_targets = 0;
+      group_open = 1;
+      open_targets++;
+      if (open_targets > GROUP_SIZE) sticky_expected[OVERFLOW] = 1'b1;
+      else stored = 1;
+    end else if (!group_open) begin
+      sticky_expected[ORPHAN] = 1'b1;
+    end else begin
+      stored = 1;
+      if (op == 4'd2) begin
+        ends_group = 1;
+        group_open = 0;
+        closed_groups++;
+        fast_group = 0;
+      end
+    end
+    if (stored) begin
+      if (!segment_open) begin
+        if (segment_count == MAX_SEGMENTS) fail_now("too many segments");
+        segment_group[segment_count] = ends_group ? closed_groups - 1 : closed_groups;
+        segment_records[segment_count] = 0;
+        segment_targets[segment_count] = 0;
+        segment_start[segment_count] = -1;
+        segment_count++;
+        segment_open = 1;
+      end
+      segment_records[segment_count - 1]++;
+      if (op == 4'd0 || op == 4'd3) segment_targets[segment_count - 1]++;
+      if (segment_records[segment_count - 1] == 16) segment_start[segment_count - 1] = cycle;
+      if (segment_records[segment_count - 1] == BANK_RECORDS || ends_group) segment_open = 0;
+    end
+  endtask
+
+  // EPS2 write, with the read-back wait before the next group record
+  task automatic write_eps2(logic [15:0] value);
+    reg_write(ADDR_EPS2, {16'(random_word()), value});
+    if (config_wait)
+      $display("top bench: cycle %0d: EPS2 %h written %.1f ns after the previous write", cycle, value,
+               write_start_ns - previous_write_ns);
+    else
+      $display("top bench: cycle %0d: EPS2 %h written", cycle, value);
+    eps2_value = value;
+    config_wait = 1;
+  endtask
+
+  task automatic settle_config();
+    wait_groups(closed_groups);
+    wait_status(32'h3, 32'h0, "the configuration crossed");
+    reg_expect(ADDR_EPS2, {16'h0, eps2_value}, "EPS2");
+    config_wait = 0;
+  endtask
+
+  // compute reset in mid-traffic
+  task automatic compute_reset(bit long_pulse);
+    int          fall;
+    int          rise;
+    int          delay;
+    logic [31:0] status;
+    int          reads;
+
+    delay = random_range(0, 300);
+    while (delay > 0 && line_group[next_line] < closed_groups) begin
+      @(drive_tick);
+      delay--;
+    end
+    @(drive_tick);
+    fall = cycle;
+    rst_n = 1'b0;
+    credit_enabled = 0;
+    quiet_from = fall + 4;
+    quiet_to = 1 << 30;
+    spurious_from = fall + 3;
+    spurious_to = 1 << 30;
+    if (long_pulse) begin
+
+      // read STATUS and the counters during the reset
+      wait_until(fall + 12);
+      reads = 0;
+      do begin
+        reg_read(ADDR_STATUS, status);
+        reads++;
+        if (reads > 40) fail_now("STATUS.COMPUTE_RESET not seen during compute reset");
+      end while (status[COMPUTE_RESET] !== 1'b1);
+      reg_expect(ADDR_GROUPS, 32'h0, "GROUPS during compute reset");
+      reg_expect(ADDR_INTERACTIONS, 32'h0, "INTERACTIONS during compute reset");
+      @(drive_tick);
+    end else begin
+      repeat (2) @(drive_tick);
+    end
+    rise = cycle;
+    rst_n = 1'b1;
+    quiet_to = rise + 3;
+    spurious_to = rise + 2;
+    $display("top bench: compute reset from cycle %0d to %0d (%.2f ns low)", fall, rise,
+             (rise - fall) * period_ns);
+    wait_until(fall + 4 > rise + 2 ? fall + 4 : rise + 2);
+    epoch++;
+    start_epoch(rise);
+    forget_sticky();
+    fast_group = 1;
+  endtask
+
+  // register reset while the last group streams
+  task automatic register_reset();
+    int fall;
+    int rise;
+    logic [31:0] ignored;
+
+    wait_groups(closed_groups - 1);
+    wait_until(last_accept_cycle + 16 + random_range(0, 64));
+    @(reg_tick);
+    fall = reg_cycle;
+    reg_rst_n = 1'b0;
+    reg_quiet_from = fall + 4;
+    reg_quiet_to = 1 << 30;
+
+    // a request during the reset gets no acknowledge
+    while (reg_cycle < fall + 5) @(reg_tick);
+    reg_phase = 3;
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    repeat (3) @(reg_tick);
+    reg_req = 1'b0;
+    @(reg_tick);
+    reg_phase = 0;
+    rise = reg_cycle;
+    reg_rst_n = 1'b1;
+    reg_quiet_to = rise + 3;
+    $display("top bench: cycle %0d: register reset from reg_clk cycle %0d to %0d", cycle, fall, rise);
+
+    // access in the first reg_clk cycle after the reset ends
+    repeat (2) @(reg_tick);
+    reg_expect(ADDR_EPS2, {16'h0, EPS2_RESET}, "EPS2 after register reset");
+    eps2_value = EPS2_RESET;
+    config_wait = 1;
+    forget_sticky();
+  endtask
+
+  // register map checks on an idle block
+  task automatic register_sweep();
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_EPS2, {16'h0, EPS2_RESET}, "EPS2 reset value");
+    reg_write(ADDR_ID, random_word());
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_expect(12'h014, 32'h0, "unmapped 014");
+    reg_expect(12'h404, 32'h0, "unmapped 404");
+    reg_expect(12'h808, 32'h0, "unmapped 808");
+    reg_expect(12'hFFC, 32'h0, "unmapped FFC");
+    reg_write(12'h404, random_word());
+    reg_write(12'h80C, random_word());
+    reg_write(12'hFF0, random_word());
+    reg_expect(ADDR_EPS2, {16'h0, EPS2_RESET}, "EPS2 after unmapped writes");
+    reg_expect(12'h404, 32'h0, "unmapped 404 after a write");
+    reg_write(ADDR_GROUPS, random_word());
+    reg_write(ADDR_INTERACTIONS, random_word());
+    wait_status(32'h3, 32'h0, "the startup configuration crossed");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS when idle");
+    reg_expect(ADDR_GROUPS, 32'h0, "GROUPS after a write");
+    reg_expect(ADDR_INTERACTIONS, 32'h0, "INTERACTIONS after a write");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after clearing");
+    $display("top bench: cycle %0d: register map checked", cycle);
+  endtask
+
+  // sticky bits against the events since the last clear
+  task automatic check_sticky(string when);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[1:0] !== 2'b00) error($sformatf("%s: STATUS %h, bits 1:0 not clear", when, status));
+    if (((status ^ sticky_expected) & sticky_known) !== 32'h0 || (status & ~STICKY_MASK & ~32'h3) !== 32'h0)
+      error($sformatf("%s: STATUS %h, expected sticky bits %h (checked %h)", when, status,
+                      sticky_expected, sticky_known));
+  endtask
+
+  task automatic clear_sticky(logic [31:0] mask);
+    reg_write(ADDR_STATUS, mask);
+    sticky_expected = sticky_expected & ~mask;
+    sticky_known = sticky_known | (mask & STICKY_MASK);
+  endtask
+
+  // write-1-to-clear, one bit and then the rest
+  task automatic check_clearing();
+    check_sticky("before clearing");
+    reg_write(ADDR_STATUS, 32'h0);
+    check_sticky("after writing zero");
+    clear_sticky(32'h1 << ORPHAN);
+    check_sticky("after clearing ORPHAN");
+    clear_sticky(STICKY_MASK);
+    check_sticky("after clearing all");
+    repeat (30) @(reg_tick);
+    check_sticky("after clearing all, 30 reg_clk cycles later");
+  endtask
+
+  // The window runs from the 16th record of segment a to the 16th record of segment a + 2,
+  // past any skid buffer, so both ends sit at the same point of a bank fill. Segments a - 1
+  // and a stream inside it, one list entry every T cycles when the design keeps its rate.
+  task automatic measure_throughput();
+    int   window_start;
+    int   window_end;
+    int   records;
+    real  figure;
+    int   found;
+    found = -1;
+    for (int a = 2; a + 2 < segment_count && found < 0; a++) begin
+      if (segment_group[a - 2] == segment_group[a] && segment_group[a - 1] == segment_group[a] &&
+          segment_records[a - 1] == BANK_RECORDS && segment_targets[a - 1] == 0 &&
+          segment_targets[a] == 0 && segment_records[a + 1] == BANK_RECORDS &&
+          segment_start[a] >= 0 && segment_start[a + 2] >= 0)
+        found = a;
+    end
+    if (found < 0) fail_now("workload has no window of two bank streams inside one group");
+    window_start = segment_start[found];
+    window_end = segment_start[found + 2];
+    records = 0;
+    foreach (accept_cycles[i])
+      if (accept_cycles[i] >= window_start && accept_cycles[i] < window_end) records++;
+    figure = 12.0 * T * records / (window_end - window_start);
+    $display("top bench: segments %0d and %0d of group %0d streamed, %0d records accepted in cycles %0d to %0d",
+             found - 1, found, segment_group[found], records, window_start, window_end);
+    $display("FIGURE interactions_per_cycle %.4f", figure);
+    if (figure < 12.0) error($sformatf("interactions per cycle %.4f below 12", figure));
+  endtask
+
+  // end of run: results, credits, counters and status
+  task automatic final_checks();
+    int entries;
+    int groups;
+    wait_groups(group_count);
+    repeat (40) @(check_tick);
+    if (next_line != expected_count) error($sformatf("%0d of %0d results compared", next_line, expected_count));
+    if (granted != received) error($sformatf("%0d credits granted, %0d used", granted, received));
+    repeat (30) @(reg_tick);
+    entries = 0;
+    groups = 0;
+    for (int g = epoch_first_group[epoch]; g < group_count; g++) begin
+      entries += group_entries[g];
+      groups++;
+    end
+    reg_expect(ADDR_GROUPS, 32'(groups), "GROUPS");
+    reg_expect(ADDR_INTERACTIONS, 32'(12 * T * entries), "INTERACTIONS");
+    reg_expect(ADDR_EPS2, {16'h0, eps2_value}, "EPS2 at the end");
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    if (test_name == "malformed") check_clearing();
+    else check_sticky("at the end");
+    $display("top bench: %0d results compared, %0d groups, %0d records accepted, %0d credits used",
+             results_total, groups_finished, accepted_total, received);
+  endtask
+
+  // watchdog
+  task automatic run_watchdog(int limit_cycles);
+    wait (cycle >= limit_cycles);
+    fail_now($sformatf("watchdog: no end after %0d cycles", limit_cycles));
+  endtask
+
+  initial begin
+    logic [3:0]   op;
+    logic [127:0] payload;
+    int           compute_resets;
+    int           total_entries;
+    int           rise;
+
+    // read options
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (rng_state == 0) rng_state = 1;
+
+    // link behaviour of each run
+    gap_percent = 40;
+    gap_max = 1 + seed % 12;
+    credit_percent = 50;
+    credit_limit = 255;
+    spurious_credits = 0;
+    first_credit_forced = 0;
+    case (test_name)
+      "basic": begin
+        credit_percent = 25;
+        credit_limit = 8;
+      end
+      "full_group", "bank_boundary", "config", "reg_reset": ;
+      "malformed": gap_percent = 70;
+      "credits": begin
+        credit_percent = 3;
+        credit_limit = 1;
+        spurious_credits = 1;
+        first_credit_forced = 1;
+      end
+      "compute_reset": begin
+        spurious_credits = 1;
+        first_credit_forced = 1;
+      end
+      "workload": begin
+        gap_percent = 0;
+        credit_percent = 100;
+      end
+      default: fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    name_of_case = test_name;
+    load_case(test_name);
+    parse_case();
+    total_entries = 0;
+    for (int g = 0; g < group_count; g++) total_entries += group_entries[g];
+    $display("top bench: T %0d, clock %.3f ns, seed %0d, credits %0d%% up to %0d outstanding",
+             T, period_ns, seed, credit_percent, credit_limit);
+
+    fork
+      run_clock();
+      run_reg_clock(1.3 + 0.37 * (seed % 9));
+      run_phases();
+      run_reg_phases();
+      run_watchdog(3 * T * total_entries + 2000 * group_count + (credit_limit == 1 ? 150 : 10) * expected_count + 20000);
+    join_none
+
+    // release both resets, the compute one first in odd seeds
+    epoch = 0;
+    if (seed % 2 == 0) begin
+      repeat (random_range(3, 6)) @(reg_tick);
+      reg_rst_n = 1'b1;
+      reg_quiet_to = reg_cycle + 3;
+      reg_released = 1;
+      wait_until(30 + random_range(0, 20));
+      @(drive_tick);
+    end else begin
+      fork
+        begin
+          repeat (random_range(4, 10)) @(reg_tick);
+          reg_rst_n = 1'b1;
+          reg_quiet_to = reg_cycle + 3;
+          reg_released = 1;
+        end
+      join_none
+      wait_until(10 + random_range(0, 10));
+    end
+    rise = cycle;
+    rst_n = 1'b1;
+    quiet_to = rise + 3;
+    spurious_to = rise + 2;
+    $display("top bench: rst_n released in cycle %0d", rise);
+    start_epoch(rise);
+    fast_group = 1;
+    repeat (2) @(drive_tick);
+
+    if (test_name == "basic") begin
+      fast_group = 0;
+      register_sweep();
+    end
+
+    // walk the case
+    compute_resets = 0;
+    for (int index = 0; index < stimulus_count; index++) begin
+      op = stimulus[index][135:132];
+      payload = stimulus[index][127:0];
+      case (op)
+        4'd0, 4'd1, 4'd2, 4'd3: begin
+          if (config_wait) settle_config();
+          send_west(op == 4'd1 || op == 4'd2, op == 4'd2 || op == 4'd3, payload, op);
+        end
+        4'd4: begin
+          wait_groups(closed_groups);
+          write_eps2(payload[15:0]);
+        end
+        // Wait for all groups but the last, so that the last one has been loaded
+        // and keeps the earlier value.
+        4'd5: begin
+          wait_groups(closed_groups - 1);
+          write_eps2(payload[15:0]);
+        end
+        4'd8: begin
+          compute_reset(compute_resets == 0);
+          compute_resets++;
+        end
+        4'd9: register_reset();
+        default: ;
+      endcase
+    end
+
+    final_checks();
+    if (test_name == "workload") measure_throughput();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors > 0) $display("BENCH FAIL (%s, seed %0d): %0d errors", test_name, seed, errors);
+    else $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
