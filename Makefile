@@ -15,7 +15,7 @@ model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 cases:
-	$(PYTHON) model/gen_cases.py --targets-per-tile 8
+	$(PYTHON) model/gen_cases.py --targets-per-tile 6
 
 # sign-off checks on the sources
 bench-tile:
@@ -27,3 +27,16 @@ bench-top:
 bench: bench-tile bench-top
 
 -include flow/flow.mk
+
+# continuous integration
+CI_THREADS ?= 8
+
+ci:
+	$(MAKE) model-test
+	$(SIGNOFF) run signoff/fpa_tile.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(BUILD)/signoff/ci-tile
+	$(SIGNOFF) run signoff/fpa_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(BUILD)/signoff/ci-top
+	$(MAKE) FLOW_THREADS=$(CI_THREADS) tile-place tile-check-floorplan
+	$(SIGNOFF) run signoff/fpa_tile.toml --early $(TILE_BUILD)/3_place.odb -j $(CI_THREADS)
+	$(MAKE) FLOW_THREADS=$(CI_THREADS) top-synth
+	$(SIGNOFF) run signoff/fpa_top.toml --early $(TOP_BUILD)/1_synth.v -j $(CI_THREADS)
+	@echo "ci: every step passed"

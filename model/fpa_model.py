@@ -20,6 +20,7 @@ TOP_LAST = 2
 TOP_TARGET_LAST = 3
 TOP_EPS2 = 4
 TOP_EPS2_NOWAIT = 5
+TOP_EPS2_STREAMING = 6
 TOP_COMPUTE_RESET = 8
 TOP_REGISTER_RESET = 9
 TOP_END = 15
@@ -110,9 +111,8 @@ class Array:
         return bool(self.targets)
 
     def take_target(self, payload):
-        if self.entries:
-            raise ValueError("target after the list entries of an open group")
-        if len(self.targets) == self.group_targets:
+        # a target inside the list is dropped like one beyond the 12T-th
+        if self.entries or len(self.targets) == self.group_targets:
             self.events["overflow"] += 1
             return
         self.targets.append(split_target(payload))
@@ -172,7 +172,7 @@ def run_top(records, targets_per_tile):
                 groups.append(len(results))
                 for index, result in enumerate(results):
                     lines.append((int(index == len(results) - 1), result))
-        elif op in (TOP_EPS2, TOP_EPS2_NOWAIT):
+        elif op in (TOP_EPS2, TOP_EPS2_NOWAIT, TOP_EPS2_STREAMING):
             array.change_eps2(payload)
         elif op == TOP_COMPUTE_RESET:
             if array.group_open():

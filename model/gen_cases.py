@@ -78,6 +78,16 @@ def sensitive_entries(targets, entries):
     return entries[:middle] + [(targets[0], mass_bits), (near, mass_bits)] + entries[middle:]
 
 
+def every_tile_entries(rng, targets, targets_per_tile, offset, mass_bits=None):
+    """Return one entry per tile, placed at `offset` from a random target of that tile."""
+    entries = []
+    for first in range(0, len(targets), targets_per_tile):
+        x, y, z = targets[rng.randrange(first, min(first + targets_per_tile, len(targets)))]
+        position = ((x + offset[0]) & MASK32, (y + offset[1]) & MASK32, (z + offset[2]) & MASK32)
+        entries.append((position, mass_bits if mass_bits is not None else mass(rng)))
+    return entries
+
+
 # Tile stimulus
 
 class TileCase:
@@ -237,7 +247,7 @@ class TopCase:
 
     def op(self, code, payload=0):
         self.records.append((code, payload))
-        if code in (fm.TOP_EPS2, fm.TOP_EPS2_NOWAIT, fm.TOP_COMPUTE_RESET, fm.TOP_REGISTER_RESET):
+        if code in (fm.TOP_EPS2, fm.TOP_EPS2_NOWAIT, fm.TOP_EPS2_STREAMING, fm.TOP_COMPUTE_RESET, fm.TOP_REGISTER_RESET):
             self.sensitive = True
 
     def group(self, targets, entries, upper=None, last_on=None):
@@ -319,6 +329,11 @@ def top_credits(case, rng):
     for style in ("cluster", "spread", "mixed", "cluster"):
         case.random_group(rng, case.group_targets, 8, style)
 
+    # products that overflow to Inf in every tile
+    targets, entries = make_group(rng, case.group_targets, 6, "cluster")
+    entries += every_tile_entries(rng, targets, case.targets_per_tile, (16, 0, 0), 0x7F000000)
+    case.group(targets, entries)
+
 
 def top_config(case, rng):
     case.op(fm.TOP_EPS2, 0x4080)
@@ -337,8 +352,29 @@ def top_config(case, rng):
     targets, entries = make_group(rng, 3, 6, "cluster")
     entries.insert(2, (targets[1], mass(rng)))
     case.group(targets, entries)
+
+    # zero softening with a coincident pair in every tile
+    targets, entries = make_group(rng, case.group_targets, 4, "cluster")
+    case.group(targets, entries[:2] + every_tile_entries(rng, targets, case.targets_per_tile, (0, 0, 0)) + entries[2:])
+
+    # every mantissa bit of the softening value matters in every tile
+    case.op(fm.TOP_EPS2, 0x3FB7)
+    targets, entries = make_group(rng, case.group_targets, 4, "cluster")
+    case.group(targets, entries[:2] + every_tile_entries(rng, targets, case.targets_per_tile, (0, 0, 0)) + entries[2:])
+    case.op(fm.TOP_EPS2, 0x4048)
+    targets, entries = make_group(rng, case.group_targets, 4, "cluster")
+    case.group(targets, entries + every_tile_entries(rng, targets, case.targets_per_tile, (1, 0, 0)))
     case.op(fm.TOP_EPS2_NOWAIT, 0x4000)
     case.random_group(rng, 5, 10, "cluster")
+
+    # A write while a full group streams, with the next group queued behind it.
+    # The list ends on the last target, whose tile still adds the softening
+    # value when the next group is loaded.
+    targets, entries = make_group(rng, case.group_targets, 640, "cluster")
+    entries.append((targets[-1], mass(rng)))
+    case.group(targets, entries)
+    case.op(fm.TOP_EPS2_STREAMING, 0x3E80)
+    case.random_group(rng, case.group_targets, 12, "cluster")
 
 
 def top_compute_reset(case, rng):

@@ -3,7 +3,7 @@ package fpa_pkg;
 
   // array size
   localparam int TILES = 12;
-  localparam int TARGETS_PER_TILE = 8;
+  localparam int TARGETS_PER_TILE = 6;
   localparam int GROUP_TARGETS = TILES * TARGETS_PER_TILE;
 
   // pipeline timing

@@ -27,21 +27,22 @@ module tile_bf16_add (
   assign swap = (b_magnitude > a_magnitude);
 
   logic       big_sign;
-  logic [7:0] big_exponent, small_exponent;
+  logic [7:0] big_exponent;
   logic [7:0] big_significand, small_significand;
 
   assign big_sign = swap ? b[15] : a[15];
   assign big_exponent = swap ? b_magnitude[14:7] : a_magnitude[14:7];
-  assign small_exponent = swap ? a_magnitude[14:7] : b_magnitude[14:7];
   assign big_significand = swap ? {!b_zero, b_magnitude[6:0]} : {!a_zero, a_magnitude[6:0]};
   assign small_significand = swap ? {!a_zero, a_magnitude[6:0]} : {!b_zero, b_magnitude[6:0]};
 
-  // Align with guard, round and sticky bits
+  // Align with guard, round and sticky bits, both differences formed
+  // alongside the compare
   logic [7:0]  distance;
   logic [3:0]  shift;
   logic [10:0] small_wide, aligned, lost_mask;
 
-  assign distance = big_exponent - small_exponent;
+  assign distance = swap ? (b_magnitude[14:7] - a_magnitude[14:7])
+                         : (a_magnitude[14:7] - b_magnitude[14:7]);
   assign shift = (distance > 8'd15) ? 4'd15 : distance[3:0];
   assign small_wide = {small_significand, 3'b000};
   assign lost_mask = ~(11'h7FF << shift);

@@ -34,6 +34,8 @@ module top_bank_writer
   logic       group_open;
   logic       list_started;
   logic [6:0] group_targets;
+  logic       group_full;
+  logic       at_last_address;
 
   logic is_target;
   logic target_dropped;
@@ -44,7 +46,7 @@ module top_bank_writer
 
   // Classify the record at the head of the skid buffer
   assign is_target = ~record_kind;
-  assign target_dropped = is_target & group_open & (list_started | (group_targets == 7'(GROUP_TARGETS)));
+  assign target_dropped = is_target & group_open & (list_started | group_full);
   assign entry_dropped = ~is_target & ~group_open;
   assign bank_free = ~bank_closed[fill_bank];
 
@@ -55,7 +57,7 @@ module top_bank_writer
   assign write_data = record_data;
 
   assign ends_group = write_enable & ~is_target & record_last;
-  assign closes = ends_group | (write_enable & (fill_address == 9'(BANK_RECORDS - 1)));
+  assign closes = ends_group | (write_enable & at_last_address);
 
   // Fill the open segment
   always_ff @(posedge clk) begin
@@ -73,6 +75,23 @@ module top_bank_writer
       fill_address <= fill_address + 9'd1;
       segment_targets <= segment_targets + {6'd0, is_target};
       segment_entries <= segment_entries + {9'd0, ~is_target};
+    end
+  end
+
+  // Flag the last address and a full group a cycle ahead
+  always_ff @(posedge clk) begin
+    if (reset || closes) begin
+      at_last_address <= 1'b0;
+    end else if (write_enable) begin
+      at_last_address <= fill_address == 9'(BANK_RECORDS - 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || ends_group) begin
+      group_full <= 1'b0;
+    end else if (write_enable && is_target) begin
+      group_full <= group_open ? group_targets == 7'(GROUP_TARGETS - 1) : GROUP_TARGETS == 1;
     end
   end
 

@@ -32,6 +32,8 @@ module top_group_controller
   localparam int T = TARGETS_PER_TILE;
   localparam int DRAIN_WAIT = T + TILE_DRAIN;
   localparam int DRAIN_WIDTH = $clog2(DRAIN_WAIT + 1);
+  localparam int SETTLE_WAIT = TILES * (T + 2) + T + PIPE_DEPTH + 4;
+  localparam int SETTLE_WIDTH = $clog2(SETTLE_WAIT + 1);
 
   typedef enum logic [2:0] {
     IDLE,
@@ -50,6 +52,7 @@ module top_group_controller
   logic                   segment_ends_group;
   logic [3:0]             spacing;
   logic [DRAIN_WIDTH-1:0] drain_count;
+  logic [SETTLE_WIDTH-1:0] settle_count;
 
   logic target_issue;
   logic list_issue;
@@ -59,7 +62,7 @@ module top_group_controller
   logic segment_arrives;
 
   // Decide this cycle's issue
-  assign load_start = state == IDLE && bank_closed[read_bank];
+  assign load_start = state == IDLE && bank_closed[read_bank] && settle_count == '0;
   assign target_issue = state == LOAD;
   assign list_issue = state == STREAM && segment_valid && spacing == 4'd0;
   assign result_issue = state == RESULTS && may_issue;
@@ -194,6 +197,19 @@ module top_group_controller
       drain_count <= DRAIN_WIDTH'(DRAIN_WAIT);
     end else if (drain_count != '0) begin
       drain_count <= drain_count - 1'b1;
+    end
+  end
+
+  // Hold the next load until the last list entry has passed every tile's
+  // pipeline. The load makes the held softening value active, and tile 11
+  // still uses the old one well after the last result slot has been issued.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle_count <= '0;
+    end else if (group_list_done) begin
+      settle_count <= SETTLE_WIDTH'(SETTLE_WAIT);
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 1'b1;
     end
   end
 

@@ -20,8 +20,8 @@ module top_list_buffer (
   logic [1:0][7:0]   sram_address;
   logic [127:0]      sram_write_data;
   logic [127:0]      sram_read_data [4];
-  logic [1:0]        read_select;
-  logic [1:0]        read_select_late;
+  logic [3:0]        read_select;
+  logic [3:0]        read_select_late;
 
   // Register the macro inputs. Bank b holds SRAMs 2b and 2b+1, and address
   // bit 8 picks one of the two.
@@ -103,11 +103,17 @@ module top_list_buffer (
     .read_data   (sram_read_data[3])
   );
 
-  // Select the macro that was read
+  // Select the macro that was read, one-hot to keep the select fanout low
   always_ff @(posedge clk) begin
-    read_select <= {read_bank, read_address[8]};
+    read_select <= 4'd1 << {read_bank, read_address[8]};
     read_select_late <= read_select;
-    read_data <= sram_read_data[read_select_late];
+  end
+
+  always_ff @(posedge clk) begin
+    read_data <= (sram_read_data[0] & {128{read_select_late[0]}})
+               | (sram_read_data[1] & {128{read_select_late[1]}})
+               | (sram_read_data[2] & {128{read_select_late[2]}})
+               | (sram_read_data[3] & {128{read_select_late[3]}});
   end
 
   // Check that reads and writes use different banks

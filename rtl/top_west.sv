@@ -30,8 +30,7 @@ module top_west (
   logic [127:0]     fifo_data [DEPTH];
   logic [DEPTH-1:0] fifo_kind;
   logic [DEPTH-1:0] fifo_last;
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
+  logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
   logic [2:0]       fill_count;
   logic [2:0]       occupancy;
@@ -55,39 +54,44 @@ module top_west (
 
   assign accepted = pin_valid & pin_ready;
 
-  // Skid buffer
+  // Skid buffer with one-hot pointers
   always_ff @(posedge clk) begin
-    if (accepted) begin
-      fifo_data[write_pointer] <= pin_data;
-      fifo_kind[write_pointer] <= pin_kind;
-      fifo_last[write_pointer] <= pin_last;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (accepted && write_select[i]) begin
+        fifo_data[i] <= pin_data;
+        fifo_kind[i] <= pin_kind;
+        fifo_last[i] <= pin_last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_select <= DEPTH'(1);
       read_select <= DEPTH'(1);
       fill_count <= 3'd0;
     end else begin
       if (accepted) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (record_pop) begin
-        read_pointer <= read_pointer + 2'd1;
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       fill_count <= fill_count + {2'd0, accepted} - {2'd0, record_pop};
     end
   end
 
-  // Select the head. The flags that steer the writer use a one-hot copy of
-  // the read pointer to keep the wide data select off their path.
+  // Select the head
   assign record_valid = fill_count != 3'd0;
   assign record_kind = |(fifo_kind & read_select);
   assign record_last = |(fifo_last & read_select);
-  assign record_data = fifo_data[read_pointer];
+
+  always_comb begin
+    record_data = 128'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      record_data = record_data | (fifo_data[i] & {128{read_select[i]}});
+    end
+  end
 
   // Drive ready from a flip-flop. The estimate ignores this cycle's pop and
   // leaves room for the record in the pin register and one more transfer.

@@ -1,0 +1,53 @@
+# fpa_tile functional constraints
+# Times in ps, capacitance in fF.
+
+# Clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan enable held low in functional mode. The scan inputs of the flip-flops keep
+# their checks under this case, so shift paths are still repaired for hold.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Chains, west inputs and east outputs
+# A hop runs from the sender's output flip-flop over a wire to the receiver's input
+# flip-flop. Of the 1176 ps, the sender keeps 300 for clock-to-output (85 at SS plus
+# derate), one driver and up to 60 um to its east pin, and the receiver keeps 300
+# for up to 60 um from its west pin, hold buffers, setup and uncertainty. The
+# remaining 576 ps carry the channel or a repeated row turn of about 140 um, the
+# 15 ps pin skew and the derate of the unshared clock. Hence 876 ps outside each side.
+# The receiver repairs the hold of every hop, so the minimum input delay is the
+# sender's clock-to-output at FF (34 ps) less 15 ps pin skew and 15 ps unshared derate.
+set chain_inputs [get_ports {list_in_* tgt_in_* res_in_*}]
+set chain_outputs [get_ports {list_out_* tgt_out_* res_out_*}]
+set_input_delay {*}$outside -max 876 $chain_inputs
+set_input_delay {*}$outside -min 4 $chain_inputs
+set_output_delay {*}$outside -max 876 $chain_outputs
+set_output_delay {*}$outside -min 0 $chain_outputs
+
+# Configuration, reset and scan, north edge
+# These come from registers of the top, broadcast to all twelve tiles over up to
+# 400 um, and are registered next to their pins here. The top keeps 776 ps and the
+# tile 400 ps. Scan inputs can come from a flip-flop of the next tile, so they get
+# the same minimum as the chains.
+set_input_delay {*}$outside -max 776 [get_ports {cfg_eps2* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_eps2* rst_n}]
+set_input_delay {*}$outside -max 776 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 4 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 876 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

@@ -1,0 +1,45 @@
+# fpa_tile scan shift constraints
+# Times in ps, capacitance in fF.
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan enable held high for the whole shift. Every clock gate is then open through
+# its test enable and every flip-flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan chains, north edge
+# Half of the shift period on each side of the tile pins. The minimum input delay
+# is the sending flip-flop's clock-to-output at FF (34 ps) less 15 ps pin skew and
+# 15 ps unshared derate, so that the tile repairs the hold of its own chain heads.
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 4 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+
+# Functional ports
+# The wires are those of the functional mode, so they keep its budgets.
+set chain_inputs [get_ports {list_in_* tgt_in_* res_in_*}]
+set chain_outputs [get_ports {list_out_* tgt_out_* res_out_*}]
+set_input_delay {*}$outside -max 876 $chain_inputs
+set_input_delay {*}$outside -min 4 $chain_inputs
+set_output_delay {*}$outside -max 876 $chain_outputs
+set_output_delay {*}$outside -min 0 $chain_outputs
+set_input_delay {*}$outside -max 776 [get_ports {cfg_eps2* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_eps2* rst_n}]

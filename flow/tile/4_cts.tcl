@@ -1,0 +1,69 @@
+# fpa_tile clock tree
+
+source flow/common/asap7.tcl
+source flow/common/reports.tcl
+source flow/common/backend.tcl
+source flow/tile/settings.tcl
+set build $::env(DESIGN_BUILD)
+set corners {SS FF}
+
+# Load both corners
+read_asap7_liberty $corners
+read_db $build/3_place.odb
+read_sdc $::env(DESIGN_SDC)
+set_asap7_dont_use
+set_routing_layers -signal $tile_min_routing_layer-$tile_max_routing_layer -clock M4-$tile_max_routing_layer
+
+# Estimate clock wires on M5
+# The platform's clock estimate is 51 ohm/um. The tree is routed on M4 to M6,
+# and M5 has 19 ohm/um.
+set_asap7_wire_rc
+set_wire_rc -clock -layer M5
+
+# Build the tree
+# SLVT buffers are used because an LVT tree of the same shape reached 260 to
+# 280 ps of insertion at SS, over the 250 ps budget. They add under 1% to the
+# SLVT count.
+set clock_buffer BUFx12_ASAP7_75t_SL
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -sink_clustering_size 60 -sink_clustering_max_diameter 40
+set_propagated_clock [all_clocks]
+
+# Flatten the gate tree
+# The 17 clock gates sit within a few microns of each other, yet the builder
+# gives them an H-tree of three levels. Splicing out its two lower levels hangs
+# the gates on the root buffer, and the free branch then loses the same delay.
+puts "clock tree: [flatten_gate_tree clk] gate tree buffers spliced out"
+puts "clock tree: [balance_free_branch clk SS 12.0] delay buffers taken off the free branch"
+report_clock_tree $build/reports/4_cts_tree_built.rpt $corners
+
+# Read the constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+
+# Repair setup and hold at both corners
+# The hold margin covers the block's hold being read 4 to 6 ps worse in flat
+# timing at the top than alone.
+estimate_parasitics -placement
+report_corner_slack $build/reports/4_cts_pre_repair.rpt $corners
+set hold_before [count_insts hold*]
+repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -verbose
+puts "repair: [expr {[count_insts hold*] - $hold_before}] hold buffers inserted"
+
+# Legalize
+puts "legalize: [join_region regfile] new cells joined the register file region"
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report timing at SS and FF
+estimate_parasitics -placement
+report_clock_tree $build/reports/4_cts_tree.rpt $corners
+report_corner_slack $build/reports/4_cts_timing.rpt $corners
+report_stage_area $build/reports/4_cts_area.rpt
+puts "area: hold_buffers [count_insts hold*]"
+
+write_db $build/4_cts.odb
+save_stage_image $build/reports/4_cts.png

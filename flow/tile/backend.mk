@@ -1,0 +1,57 @@
+# fpa_tile back end: clock tree, routing, final layout and views
+
+KLAYOUT ?= klayout
+PYTHON ?= python3
+TILE_VIEWS = $(TILE_BUILD)/views
+TILE_CORNERS = ss tt ff
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ASAP7_GDS = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: tile-cts tile-route tile-final tile-views
+
+$(eval $(call flow_stage,tile,4_cts,$(TILE_BUILD)/3_place.odb $(TILE_BUILD)/1_synth.sdc))
+$(eval $(call flow_stage,tile,5_1_grt,$(TILE_BUILD)/4_cts.odb))
+$(eval $(call flow_stage,tile,5_2_drt,$(TILE_BUILD)/5_1_grt.odb))
+$(eval $(call flow_stage,tile,6_final,$(TILE_BUILD)/5_2_drt.odb))
+
+tile-cts: $(TILE_BUILD)/4_cts.odb
+tile-route: $(TILE_BUILD)/5_2_drt.odb
+tile-final: $(TILE_BUILD)/6_final.gds
+tile-views: $(TILE_VIEWS)/fpa_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/fpa_tile_$(corner).lib)
+
+# Stream the layout
+# KLayout finds the LEF files of the .lyt relative to the DEF's folder, and a
+# wrong path only warns and drops every via. The technology file is therefore
+# written beside the DEF, and the log is searched for that warning.
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb
+	@echo "flow: tile GDS"
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(TILE_BUILD)/6_final.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(TILE_BUILD)
+	$(KLAYOUT) -zz -rd design_name=fpa_tile -rd in_def=$(TILE_BUILD)/6_final.def \
+	  -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(TILE_BUILD)/6_final.lyt -rd out_file=$@.part \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
+	@if grep -i "warning.*lef\|not found\|ERROR" $(TILE_BUILD)/logs/6_gds.log; then echo "flow: streaming left shapes out"; exit 1; fi
+	mv $@.part $@
+
+# Views
+# Each Liberty view is written in a session with only its own corner loaded,
+# because with several corners the fast view gets the slow clock-to-output.
+$(TILE_BUILD)/stamps/6_views: $(TILE_BUILD)/6_final.odb flow/tile/6_views.tcl constraints/fpa_tile.func.sdc flow-force
+	$(call flow_stamp,$@,$(TILE_BUILD)/6_final.odb flow/tile/6_views.tcl constraints/fpa_tile.func.sdc,$(tile_ENV))
+
+$(TILE_VIEWS)/fpa_tile.lef: $(TILE_BUILD)/stamps/6_views
+	@echo "flow: tile abstract, netlist and parasitics"
+	@mkdir -p $(TILE_VIEWS)
+	$(tile_ENV) VIEW_CORNER= $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(TILE_BUILD)/logs/6_views.log -exit flow/tile/6_views.tcl
+	cp constraints/fpa_tile.func.sdc $(TILE_VIEWS)/fpa_tile.sdc
+	@test -f $@
+
+$(TILE_VIEWS)/fpa_tile_%.lib: $(TILE_BUILD)/stamps/6_views $(TILE_VIEWS)/fpa_tile.lef
+	@echo "flow: tile timing model $*"
+	$(tile_ENV) VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(TILE_BUILD)/logs/6_views_$*.log -exit flow/tile/6_views.tcl
+	@test -f $@

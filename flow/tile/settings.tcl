@@ -1,0 +1,36 @@
+# fpa_tile flow settings
+
+# Floorplan
+set tile_utilization 0.58
+set tile_utilization_tolerance 0.05
+set tile_aspect 2.0
+set tile_aspect_tolerance 0.0005
+set tile_tree_allowance 0.02
+set tile_repair_allowance 0.08
+set tile_core_margin 1.08
+set tile_width_step 0.27
+
+# Register-file region
+set tile_regfile_pattern *u_regfile*
+set tile_regfile_density 0.70
+set tile_regfile_side_margin 6.0
+
+# Pins
+set tile_pin_layer_west M4
+set tile_pin_layer_east M4
+set tile_pin_layer_north M5
+set tile_chain_pin_pitch 0.144
+set tile_north_pin_pitch 0.240
+set tile_result_band_start 2.0
+
+# Routing
+set tile_min_routing_layer M2
+set tile_max_routing_layer M6
+set tile_supply_pin_layer M6
+
+# Placement
+set tile_place_density 0.66
+
+# Scan
+set tile_scan_chains 4
+set tile_scan_band 5.4

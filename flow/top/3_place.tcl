@@ -1,0 +1,28 @@
+# fpa_top detailed placement
+
+source flow/common/asap7.tcl
+source flow/common/reports.tcl
+source flow/top/settings.tcl
+source flow/top/queries.tcl
+source flow/top/reports.tcl
+set build $::env(DESIGN_BUILD)
+
+read_top_liberty
+read_db $build/3_2_resize.odb
+read_sdc $::env(DESIGN_SDC)
+set_asap7_wire_rc
+set_routing_layers -signal $top_min_routing_layer-$top_max_routing_layer \
+  -clock $top_min_clock_layer-$top_max_routing_layer
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/3_place.odb
+
+# Report timing at SS and the area
+estimate_parasitics -placement
+report_top_timing $build/reports/3_place
+report_stage_area $build/reports/3_place_area.rpt
+save_top_picture $build/reports/3_place.png
