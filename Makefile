@@ -26,7 +26,9 @@ bench-top:
 
 bench: bench-tile bench-top
 
--include flow/flow.mk
+include flow/flow.mk
+include flow/tile/backend.mk
+include flow/top/top.mk
 
 # continuous integration
 CI_THREADS ?= 8

@@ -56,7 +56,7 @@ tile_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) DESIGN_BUILD=$(TI
   DESIGN_SDC=$(TILE_BUILD)/1_synth.sdc TMPDIR=/tmp
 tile_BUILD = $(TILE_BUILD)
 
-.PHONY: tile-synth tile-floorplan tile-place tile-check-floorplan tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-check-floorplan tile-clean
 
 $(TILE_BUILD)/stamps/1_synth: $(TILE_VERILOG) flow/tile/config.mk flow-force
 	$(call flow_stamp,$@,$(TILE_VERILOG) flow/tile/config.mk,$(FLOW_DONT_USE))
@@ -84,6 +84,17 @@ $(eval $(call flow_stage,tile,3_1_global_place,$(TILE_BUILD)/2_3_pdn.odb $(TILE_
 $(eval $(call flow_stage,tile,3_2_scan_stitch,$(TILE_BUILD)/3_1_global_place.odb))
 $(eval $(call flow_stage,tile,3_3_resize,$(TILE_BUILD)/3_2_scan_stitch.odb $(TILE_BUILD)/1_synth.sdc))
 $(eval $(call flow_stage,tile,3_place,$(TILE_BUILD)/3_3_resize.odb $(TILE_BUILD)/1_synth.sdc))
+
+# Abstract of the placed tile, one corner per session, for the top's early runs
+$(TILE_BUILD)/placed_views/fpa_tile.lef: $(TILE_BUILD)/3_place.odb flow/tile/3_abstract.tcl $(TILE_SDC)
+	@mkdir -p $(TILE_BUILD)/logs
+	for corner in SS TT FF; do \
+	  $(tile_ENV) VIEW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	    -log $(TILE_BUILD)/logs/3_abstract_$$corner.log -exit flow/tile/3_abstract.tcl || exit 1; \
+	done
+	@test -f $@
+
+tile-abstract: $(TILE_BUILD)/placed_views/fpa_tile.lef
 
 tile-synth: $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/1_synth.sdc
 tile-floorplan: $(TILE_BUILD)/2_3_pdn.odb

@@ -14,6 +14,17 @@ sdc = ["constraints/fpa_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/fpa_tile.shift.sdc"]
 
+# Tile port budgets: a chain hop gives each tile 300 ps of the period and the
+# channel the rest, north inputs come from registers of the top, and chain
+# inputs keep a hold budget of the neighbour's clock-to-output less pin skew
+# and unshared derate (Agnomen-FPA design review, R8).
+[[timing.port]]
+name = ["*"]
+input_ns = [0.004, 0.588]
+output_ns = [0.0, 0.876]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

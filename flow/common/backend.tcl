@@ -80,7 +80,7 @@ proc flatten_gate_tree {port} {
     if {![is_buffer $current]} {
       continue
     }
-    if {![string match delaybuf* [$current getName]]} {
+    if {![string match *delaybuf_* [$current getName]]} {
       lappend spliced [$current getName]
     }
     lappend pending {*}[net_loads [output_net $current]]
@@ -123,7 +123,7 @@ proc balance_free_branch {port corner tolerance} {
     lassign [branch_means $port $corner] gated free
     puts [format "clock tree: %s mean arrival gated %.1f ps, free %.1f ps" $corner $gated $free]
     lassign [clock_roots $port] gate_root free_root
-    if {$free - $gated <= $tolerance || ![string match delaybuf* [$free_root getName]]} {
+    if {$free - $gated <= $tolerance || ![string match *delaybuf_* [$free_root getName]]} {
       break
     }
     remove_buffers [$free_root getName]
@@ -143,7 +143,7 @@ proc join_region {name} {
   set group [$block findGroup $name]
   set joined 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL" || ![[$inst getMaster] isCore]} {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![[$inst getMaster] isCore]} {
       continue
     }
     set box [$inst getBBox]

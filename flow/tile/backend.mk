@@ -3,7 +3,6 @@
 KLAYOUT ?= klayout
 PYTHON ?= python3
 TILE_VIEWS = $(TILE_BUILD)/views
-TILE_CORNERS = ss tt ff
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -19,7 +18,7 @@ $(eval $(call flow_stage,tile,6_final,$(TILE_BUILD)/5_2_drt.odb))
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_2_drt.odb
 tile-final: $(TILE_BUILD)/6_final.gds
-tile-views: $(TILE_VIEWS)/fpa_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/fpa_tile_$(corner).lib)
+tile-views: $(TILE_VIEWS)/fpa_tile.lef
 
 # Stream the layout
 # KLayout finds the LEF files of the .lyt relative to the DEF's folder, and a
@@ -37,21 +36,16 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb
 	mv $@.part $@
 
 # Views
-# Each Liberty view is written in a session with only its own corner loaded,
-# because with several corners the fast view gets the slow clock-to-output.
-$(TILE_BUILD)/stamps/6_views: $(TILE_BUILD)/6_final.odb flow/tile/6_views.tcl constraints/fpa_tile.func.sdc flow-force
-	$(call flow_stamp,$@,$(TILE_BUILD)/6_final.odb flow/tile/6_views.tcl constraints/fpa_tile.func.sdc,$(tile_ENV))
+# Each Liberty view is written in a session with only its own corner loaded.
+$(TILE_BUILD)/stamps/6_views: $(TILE_BUILD)/6_final.odb flow/tile/6_views.tcl $(TILE_SDC) flow-force
+	$(call flow_stamp,$@,$(TILE_BUILD)/6_final.odb flow/tile/6_views.tcl $(TILE_SDC),$(tile_ENV))
 
 $(TILE_VIEWS)/fpa_tile.lef: $(TILE_BUILD)/stamps/6_views
-	@echo "flow: tile abstract, netlist and parasitics"
+	@echo "flow: tile views"
 	@mkdir -p $(TILE_VIEWS)
-	$(tile_ENV) VIEW_CORNER= $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
-	  -log $(TILE_BUILD)/logs/6_views.log -exit flow/tile/6_views.tcl
-	cp constraints/fpa_tile.func.sdc $(TILE_VIEWS)/fpa_tile.sdc
-	@test -f $@
-
-$(TILE_VIEWS)/fpa_tile_%.lib: $(TILE_BUILD)/stamps/6_views $(TILE_VIEWS)/fpa_tile.lef
-	@echo "flow: tile timing model $*"
-	$(tile_ENV) VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
-	  -log $(TILE_BUILD)/logs/6_views_$*.log -exit flow/tile/6_views.tcl
+	for corner in SS TT FF; do \
+	  $(tile_ENV) VIEW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	    -log $(TILE_BUILD)/logs/6_views_$$corner.log -exit flow/tile/6_views.tcl || exit 1; \
+	done
+	cp $(TILE_SDC) $(TILE_VIEWS)/fpa_tile.sdc
 	@test -f $@

@@ -11,9 +11,11 @@ export SDC_FILE = $(TOP_SDC)
 export SYNTH_HDL_FRONTEND = slang
 
 # Macros
-# The tiles and SRAMs are black boxes, read from their LEF and slow Liberty.
-export ADDITIONAL_LEFS = $(TOP_TILE_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(TOP_TILE_SLOW_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The tile's RTL gives its ports, and the tile stays a black box, so the top
+# synthesizes before any tile view exists. The SRAMs come from their views.
+export SYNTH_BLACKBOXES = fpa_tile
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Library
 # LVT is named first, so flip-flops and clock buffers are LVT.
