@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one flow run of a level. Slacks are at SS (setup) and FF or SS
+(hold, as noted), in ps, from the stage's own report with estimated or
+extracted parasitics as the stage has them. The commit is the one whose
+sources the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - t8-place
+     - tile, T = 8
+     - 5c3faad
+     - placement
+     - -40.0
+     - -322.3
+     - -7.9 (ideal clock)
+     - not routed
+     - not routed
+     - 5,285
+     - :doc:`tile_t8_first_synthesis`
+   * - t6-place
+     - tile, T = 6
+     - 4208d24
+     - placement
+     - -36.3
+     - -457.1
+     - -7.9 (ideal clock)
+     - not routed
+     - not routed
+     - 5,095
+     - :doc:`tile_t8_first_synthesis`
