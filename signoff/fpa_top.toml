@@ -33,3 +33,18 @@ reason = "the top's own scan flip-flops are swapped in and stitched after placem
 
 [power]
 workload = "test=workload"
+
+[[coverage.exclude]]
+module = "tile_bf16_add"
+text = ["a_inf ? {a[15], 8'hFF, 7'h00} :", "(exponent >= 10'sd255) ? {big_sign, 8'hFF, 7'h00} :", "(exponent <= 10'sd0) ? {big_sign, 15'h0000} :"]
+reason = "every add's first operand is finite (a square, a sum of squares or 1.5), sums of non-negative finite values round at most to the largest finite value, and 1.5 - t is a multiple of 2^-7 when not zero"
+
+[[coverage.exclude]]
+module = "top_east"
+text = ["end else if (results_start) begin"]
+reason = "a group's results phase starts at least SETTLE cycles after the previous group's last entry, long after the previous group's last result has left"
+
+[[coverage.exclude]]
+module = "top_group_controller"
+text = ["default: begin"]
+reason = "the state register holds only the five encoded states"

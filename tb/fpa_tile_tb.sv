@@ -12,6 +12,7 @@ module fpa_tile_tb;
   localparam int MAX_LINES = 1 << 16;
   localparam int RING = 64;
   localparam logic [15:0] EPS2_DEFAULT = 16'h3F80;
+  localparam logic [31:0] ZERO_LINE = 32'hFFFF_FFFF;
 
   typedef struct packed {
     logic         valid;
@@ -117,6 +118,7 @@ module fpa_tile_tb;
   target_record_t target_ring [RING];
   result_record_t result_ring [RING];
   int             readback_line_at [RING];
+  bit             readback_zero_at [RING];
 
   // cycle phases
   event drive_tick;
@@ -237,6 +239,116 @@ module fpa_tile_tb;
     end
     if (expected_count < 0) fail_now($sformatf("%s has no end line", expected_path));
     $display("tile bench: case %s, %0d records, %0d results", name, stimulus_count, expected_count);
+  endtask
+
+  // Two groups appended to the specials case, at one entry position E. The first
+  // cancels sums to every depth of the FP32 adders, and the second takes them below
+  // the normal range. Slots are independent, so the model's results for ten slots
+  // serve every T up to ten.
+  localparam int DIRECTED_SLOTS = 10;
+  localparam logic [31:0] DIRECTED_E [3] = '{32'h4000_0000, 32'h8000_0010, 32'h1234_5678};
+  localparam int DIRECTED_OFFSET [DIRECTED_SLOTS][3] = '{
+    '{3, 1, 2}, '{1, 3, -1}, '{-2, -1, 5}, '{1, 1, 1}, '{5, -1, -3},
+    '{-1, 7, 1}, '{2, -2, 1}, '{-4, 1, 0}, '{3, -1, -2}, '{-1, 2, 4}};
+  localparam logic [6:0] DIRECTED_MANTISSA [5] = '{7'h00, 7'h35, 7'h7F, 7'h41, 7'h12};
+  localparam logic [127:0] DIRECTED_RESULT [2][DIRECTED_SLOTS] = '{
+   '{
+    128'hbfe5c01b3e7bd817bd079fd23ea51001,
+    128'hc05580093c3981cc3f3cd2093f48d6f9,
+    128'hbfac80053e77241dbdf54002bbd00034,
+    128'hc050501b3f46581bbd053e503f482a1b,
+    128'hbfa80007bd49a03ebdb8d0153e52d803,
+    128'hbfcdc00c3dbaf8023e6ad0093cf2dff9,
+    128'hbfea800f3e59f01bbea7b01b3e98141b,
+    128'hc048a00e3e9d3800bd487ffebf44f400,
+    128'hbffc801bbda4c02ebe6a680c3ed31001,
+    128'hbfeb1fff3ec330093d2ee0263cd8ffda
+   },
+   '{
+    128'hbe3100003b8300003c8300003ca40000,
+    128'hbe240000bbd300003c9e00003c1e0000,
+    128'hbe7d00003d3f00003cbf000000000000,
+    128'hbe640000000000003d0c00003cd20000,
+    128'hbe0b0000bbfe00003b7e00003c5e0000,
+    128'hbde60000000000003c3400003a900000,
+    128'hbe890000000000003c7500003d750000,
+    128'hbe780000bc3500003d350000bcb50000,
+    128'hbe3a0000bc6600003c1900003cbf0000,
+    128'hbe4200003c8100003cd700003bac0000
+   }
+  };
+
+  function automatic logic [31:0] fp32(bit sign, int exponent, logic [6:0] mantissa);
+    return {sign, 8'(exponent + 127), mantissa, 16'h0};
+  endfunction
+
+  function automatic logic [95:0] near_e(int dx, int dy, int dz);
+    return {DIRECTED_E[2] + 32'(dz), DIRECTED_E[1] + 32'(dy), DIRECTED_E[0] + 32'(dx)};
+  endfunction
+
+  task automatic add_record(logic [3:0] op, logic [3:0] slot, logic [127:0] payload);
+    stimulus[stimulus_count] = {op, slot, payload};
+    stimulus_count++;
+  endtask
+
+  task automatic add_entry(logic [95:0] position, logic [31:0] mass_bits);
+    add_record(4'd1, 4'd0, {mass_bits, position});
+  endtask
+
+  task automatic add_targets();
+    for (int k = 0; k < T; k++)
+      add_record(4'd0, 4'(k), {32'h0, near_e(-DIRECTED_OFFSET[k][0], -DIRECTED_OFFSET[k][1], -DIRECTED_OFFSET[k][2])});
+  endtask
+
+  // close the list on its last entry and read back
+  task automatic end_group();
+    stimulus[stimulus_count - 1][135:132] = 4'd2;
+    add_record(4'd5, 4'd0, 128'h0);
+  endtask
+
+  task automatic append_directed();
+    int base;
+    int first;
+    logic [6:0] mantissa;
+
+    if (T > DIRECTED_SLOTS) fail_now($sformatf("directed results cover %0d slots, T is %0d", DIRECTED_SLOTS, T));
+    first = stimulus_count;
+    add_record(4'd4, 4'd0, 128'(EPS2_DEFAULT));
+
+    // entries m, m/2^k, -m, -m/2^k cancel to depth k
+    add_targets();
+    for (int k = 1; k <= 25; k++) begin
+      base = 4 + k % 5;
+      mantissa = DIRECTED_MANTISSA[k % 5];
+      add_entry(near_e(0, 0, 0), fp32(0, base, mantissa));
+      add_entry(near_e(0, 0, 0), fp32(0, base - k, mantissa));
+      add_entry(near_e(0, 0, 0), fp32(1, base, mantissa));
+      add_entry(near_e(0, 0, 0), fp32(1, base - k, mantissa));
+    end
+    add_entry(near_e(9, -4, 2), fp32(0, 1, 7'h23));
+    add_entry(near_e(-3, 11, -6), fp32(1, 2, 7'h23));
+    add_entry(near_e(1, -1, 1), fp32(0, 3, 7'h23));
+    end_group();
+
+    // pairs of tiny masses whose sums fall below the normal range
+    add_targets();
+    for (int scale = -125; scale < -113; scale++) begin
+      add_entry(near_e(0, 0, 0), fp32(0, scale, 7'h40));
+      add_entry(near_e(0, 0, 0), fp32(1, scale, 7'h20));
+      add_entry(near_e(0, 0, 0), fp32(1, scale, 7'h40));
+      add_entry(near_e(0, 0, 0), fp32(0, scale, 7'h20));
+    end
+    add_entry(near_e(2, 3, -1), fp32(0, 0, 7'h11));
+    end_group();
+    stimulus[stimulus_count] = {4'hF, 132'h0};
+
+    for (int group = 0; group < 2; group++)
+      for (int k = 0; k < T; k++) begin
+        expected[expected_count] = {4'(k), DIRECTED_RESULT[group][k]};
+        expected_count++;
+      end
+    expected[expected_count] = {132{1'b1}};
+    $display("tile bench: %0d directed records and %0d results appended", stimulus_count - first, 2 * T);
   endtask
 
   // sequencing state after reset
@@ -360,7 +472,10 @@ module fpa_tile_tb;
       end else if (result_expect.valid) begin
         if (res_out_full !== result_expect.full || res_out_hop !== result_expect.hop ||
             res_out_slot !== result_expect.slot || res_out_data !== result_expect.data) begin
-          if (result_expect.readback)
+          if (result_expect.readback && result_expect.line == ZERO_LINE)
+            error($sformatf("slot %0d after reset: got full %b hop %0d slot %0d data %h, expected zero",
+                            result_expect.slot, res_out_full, res_out_hop, res_out_slot, res_out_data));
+          else if (result_expect.readback)
             error($sformatf("result line %0d slot %0d: got full %b hop %0d slot %0d {pot az ay ax} %h_%h_%h_%h, expected %h_%h_%h_%h",
                             result_expect.line, result_expect.slot, res_out_full, res_out_hop, res_out_slot,
                             res_out_data[127:96], res_out_data[95:64], res_out_data[63:32], res_out_data[31:0],
@@ -393,6 +508,8 @@ module fpa_tile_tb;
           result_ring[later] = {1'b1, 1'b1, res_in_hop, res_in_slot, res_in_data, 1'b0, 32'd0};
         else if (res_in_hop != 0)
           result_ring[later] = {1'b1, 1'b0, res_in_hop - 4'd1, res_in_slot, res_in_data, 1'b0, 32'd0};
+        else if (readback_zero_at[now])
+          result_ring[later] = {1'b1, 1'b1, 4'd0, res_in_slot, 128'd0, 1'b1, ZERO_LINE};
         else
           result_ring[later] = {1'b1, 1'b1, 4'd0, res_in_slot, expected[readback_line_at[now]][127:0],
                                 1'b1, 32'(readback_line_at[now])};
@@ -422,6 +539,21 @@ module fpa_tile_tb;
     $display("tile bench: reset low in cycles %0d to %0d, released in cycle %0d", fall, cycle - 1, cycle);
     @(drive_tick);
     restart_sequence();
+  endtask
+
+  // The register file resets to zero, so every slot reads back zero before the first load.
+  task automatic read_zero();
+    for (int k = 0; k < T; k++) begin
+      res_in_valid = 1'b1;
+      res_in_full = 1'b0;
+      res_in_hop = 4'd0;
+      res_in_slot = 4'(k);
+      res_in_data = random_wide();
+      readback_zero_at[cycle % RING] = 1'b1;
+      last_read_cycle = cycle;
+      @(drive_tick);
+    end
+    $display("tile bench: cycle %0d: %0d slots read back after reset", cycle, T);
   endtask
 
   // play a case, or only its first stop_entries list entries
@@ -495,6 +627,7 @@ module fpa_tile_tb;
             res_in_slot = 4'(k);
             res_in_data = random_wide();
             readback_line_at[cycle % RING] = next_line;
+            readback_zero_at[cycle % RING] = 1'b0;
             next_line++;
           end
           last_read_cycle = cycle;
@@ -538,6 +671,7 @@ module fpa_tile_tb;
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     load_case(case_name);
+    if (test_name == "specials") append_directed();
     $display("tile bench: T %0d, drain %0d cycles, clock %.3f ns, seed %0d, pass-through %0d%%",
              T, D, period_ns, seed, pass_percent);
 
@@ -555,6 +689,7 @@ module fpa_tile_tb;
     ignore_to = cycle;
     $display("tile bench: reset released in cycle %0d", cycle);
     @(drive_tick);
+    read_zero();
 
     // traffic, reset mid-stream, and the whole case again from the first cycle after release
     if (test_name == "reset_mid") begin
@@ -566,6 +701,15 @@ module fpa_tile_tb;
       $display("tile bench: cycle %0d: reset after %0d list entries", cycle, stop_entries);
       repeat (random_range(0, T - 1)) @(drive_tick);
       pulse_reset(random_range(1, 6));
+      read_zero();
+
+      // Reset again once the last entry's write-backs have landed, so that it has sums to clear.
+      stop_entries = random_range(2, total_entries / 2);
+      play_case(stop_entries);
+      wait_until(last_entry_cycle + LIST_LATENCY + PIPE_DEPTH + 4);
+      $display("tile bench: cycle %0d: reset after %0d list entries and their write-backs", cycle, stop_entries);
+      pulse_reset(random_range(1, 6));
+      read_zero();
     end
     play_case(0);
 

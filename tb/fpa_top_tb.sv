@@ -14,6 +14,11 @@ module fpa_top_tb;
   localparam logic [31:0] ID_VALUE = 32'h4650_4100 | 32'(T);
   localparam logic [15:0] EPS2_RESET = 16'h3F80;
 
+  // The softening value of a group becomes active at its LOAD, which waits SETTLE
+  // cycles after the previous group's last entry. LOADED_WAIT adds the crossing.
+  localparam int SETTLE = TILES * (T + 2) + T + PIPE_DEPTH + 4;
+  localparam int LOADED_WAIT = 400;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_EPS2 = 12'h004;
@@ -138,10 +143,13 @@ module fpa_top_tb;
   // west link
   int  gap_percent;
   int  gap_max;
+  int  insert_percent;
   bit  fast_group = 0;
   int  reset_rise = 0;
   bit  group_open = 0;
   int  open_targets = 0;
+  int  open_entries = 0;
+  int  inserted_targets = 0;
   int  closed_groups = 0;
   int  last_accept_cycle = 0;
   int  accepted_total = 0;
@@ -248,6 +256,113 @@ module fpa_top_tb;
     if (expected_count < 0) fail_now($sformatf("%s has no end line", expected_path));
   endtask
 
+  // Full groups appended to the full_group case, each with results known without the
+  // model. With zero softening and every entry at one position E:
+  //  - targets at E: r2 is zero, every interaction adds nothing and results are zero
+  //  - entries m, m/2^k, -m, -m/2^k (k up to 16): sums cancel to depth k and end at +0
+  //  - an Inf mass with dz = 0: ax, ay are Inf of the sign of dx, dy, az NaN, pot -Inf
+  //  - targets at dx = +-1, so y1 is within 2% of one: two masses of 3.39e38 take ax
+  //    and pot beyond the range, and masses of 1.5 and -1.25 times 2^-126 take them below it
+  // Then Inf softening gives y1 = +0 and zero results for finite masses, and NaN
+  // softening gives the canonical NaN in every field.
+  localparam int DIRECTED_DEPTH = 16;
+  localparam logic [31:0] FP32_INF = 32'h7F80_0000;
+  localparam logic [31:0] FP32_NAN = 32'h7FC0_0000;
+
+  task automatic add_record(logic [3:0] op, logic [127:0] payload);
+    if (stimulus_count + 2 >= MAX_LINES) fail_now("no room for the directed groups");
+    stimulus[stimulus_count] = {op, 4'h0, payload};
+    stimulus_count++;
+  endtask
+
+  task automatic add_result(bit last, logic [127:0] data);
+    expected[expected_count] = {3'b000, last, data};
+    expected_count++;
+  endtask
+
+  // full group at dx = +-1 from E with two entries at E
+  task automatic add_unit_group(logic [31:0] first_mass, logic [31:0] second_mass, logic [31:0] ax_plus,
+                                logic [31:0] pot);
+    logic [95:0] center;
+    bit          minus;
+    center = random_wide();
+    for (int t = 0; t < GROUP_SIZE; t++) begin
+      minus = chance(50);
+      add_record(4'd0, {32'(random_word()), center[95:32], center[31:0] - (minus ? -32'd1 : 32'd1)});
+      add_result(t == GROUP_SIZE - 1, {pot, 32'h0, 32'h0, ax_plus | {minus, 31'h0}});
+    end
+    add_record(4'd1, {first_mass, center});
+    add_record(4'd2, {second_mass, center});
+  endtask
+
+  // full group at random positions with finite masses but the last
+  task automatic add_random_group(int entries, logic [31:0] last_mass, logic [127:0] result);
+    for (int t = 0; t < GROUP_SIZE; t++) begin
+      add_record(4'd0, random_wide());
+      add_result(t == GROUP_SIZE - 1, result);
+    end
+    for (int j = 0; j < entries; j++)
+      add_record(4'd1, {random_word() & 32'hBF7F_FFFF, random_word(), random_word(), random_word()});
+    add_record(4'd2, {last_mass, random_word(), random_word(), random_word()});
+  endtask
+
+  task automatic append_directed();
+    logic [95:0]  center;
+    logic [31:0]  dx;
+    logic [31:0]  dy;
+    logic [31:0]  mass_bits;
+    int           exponent;
+    int           first;
+
+    first = stimulus_count;
+    center = random_wide();
+    add_record(4'd4, 128'h0);
+
+    // targets at E
+    for (int t = 0; t < GROUP_SIZE; t++) add_record(4'd0, {32'(random_word()), center});
+    for (int j = 0; j < 5; j++)
+      add_record(j == 4 ? 4'd2 : 4'd1, {1'b0, 8'(random_range(100, 150)), 23'(random_word()), center});
+    for (int t = 0; t < GROUP_SIZE; t++) add_result(t == GROUP_SIZE - 1, 128'h0);
+
+    // cancelling masses, targets anywhere
+    for (int t = 0; t < GROUP_SIZE; t++) add_record(4'd0, random_wide());
+    for (int k = 1; k <= DIRECTED_DEPTH; k++) begin
+      exponent = 127 + random_range(-8, 8);
+      mass_bits = {1'b0, 8'(exponent), 7'(random_word()), 16'h0};
+      add_record(4'd1, {mass_bits, center});
+      add_record(4'd1, {mass_bits - {1'b0, 8'(k), 23'h0}, center});
+      add_record(4'd1, {mass_bits | 32'h8000_0000, center});
+      add_record(k == DIRECTED_DEPTH ? 4'd2 : 4'd1, {(mass_bits - {1'b0, 8'(k), 23'h0}) | 32'h8000_0000, center});
+    end
+    for (int t = 0; t < GROUP_SIZE; t++) add_result(t == GROUP_SIZE - 1, 128'h0);
+
+    // Inf mass
+    for (int t = 0; t < GROUP_SIZE; t++) begin
+      dx = 32'(random_range(1, 1 << 30));
+      dy = 32'(random_range(1, 1 << 30));
+      if (chance(50)) dx = -dx;
+      if (chance(50)) dy = -dy;
+      add_record(4'd0, {32'(random_word()), center[95:64], center[63:32] - dy, center[31:0] - dx});
+      add_result(t == GROUP_SIZE - 1, {FP32_INF | 32'h8000_0000, FP32_NAN, FP32_INF | {dy[31], 31'h0},
+                                       FP32_INF | {dx[31], 31'h0}});
+    end
+    add_record(4'd2, {FP32_INF, center});
+
+    // sums beyond and below the range
+    add_unit_group(32'h7F7F_0000, 32'h7F7F_0000, FP32_INF, 32'hFF80_0000);
+    add_unit_group(32'h00C0_0000, 32'h80A0_0000, 32'h0, 32'h8000_0000);
+
+    // Inf and NaN softening
+    add_record(4'd4, 128'h7F80);
+    add_random_group(3, 32'h3F80_0000, 128'h0);
+    add_record(4'd4, 128'h7FC1);
+    add_random_group(3, FP32_NAN | 32'(random_range(1, 255)), {FP32_NAN, FP32_NAN, FP32_NAN, FP32_NAN});
+
+    stimulus[stimulus_count] = {4'hF, 132'h0};
+    expected[expected_count] = {132{1'b1}};
+    $display("top bench: %0d directed records appended", stimulus_count - first);
+  endtask
+
   // group, entry and epoch counts of the case
   task automatic parse_case();
     bit open;
@@ -281,7 +396,7 @@ module fpa_top_tb;
           epoch_first_group[epoch_count] = groups;
           epoch_count++;
         end
-        4'd4, 4'd5, 4'd9: ;
+        4'd4, 4'd5, 4'd6, 4'd9: ;
         default: fail_now($sformatf("record %0d: unknown operation %0d", i, stimulus[i][135:132]));
       endcase
     end
@@ -419,6 +534,7 @@ module fpa_top_tb;
   // four-phase register access
   task automatic reg_access(bit write, logic [11:0] address, logic [31:0] write_data, output logic [31:0] read_data);
     int waited;
+    int hold;
 
     wait (reg_released);
     @(reg_tick);
@@ -439,6 +555,15 @@ module fpa_top_tb;
     end while (reg_ack !== 1'b1);
     read_data = reg_rdata;
     if (write && read_data !== 32'h0) error($sformatf("write to %h returned read data %h", address, read_data));
+
+    // hold the request after the acknowledge in some accesses
+    hold = chance(25) ? random_range(1, 3) : 0;
+    repeat (hold) begin
+      @(reg_tick);
+      if (reg_ack !== 1'b1 || reg_rdata !== read_data)
+        error($sformatf("address %h: reg_ack %b, reg_rdata %h while reg_req is held, expected 1, %h",
+                        address, reg_ack, reg_rdata, read_data));
+    end
     reg_req = 1'b0;
     reg_phase = 2;
     reg_we = random_word() % 2;
@@ -540,15 +665,22 @@ module fpa_top_tb;
     ends_group = 0;
     if (op == 4'd0 || op == 4'd3) begin
       if (op == 4'd3) sticky_expected[LAST_ON_TARGET] = 1'b1;
-      if (!group_open) open_targets = 0;
+      if (!group_open) begin
+        open_targets = 0;
+        open_entries = 0;
+      end
       group_open = 1;
-      open_targets++;
-      if (open_targets > GROUP_SIZE) sticky_expected[OVERFLOW] = 1'b1;
-      else stored = 1;
+      if (open_entries > 0 || open_targets == GROUP_SIZE) begin
+        sticky_expected[OVERFLOW] = 1'b1;
+      end else begin
+        open_targets++;
+        stored = 1;
+      end
     end else if (!group_open) begin
       sticky_expected[ORPHAN] = 1'b1;
     end else begin
       stored = 1;
+      open_entries++;
       if (op == 4'd2) begin
         ends_group = 1;
         group_open = 0;
@@ -583,6 +715,15 @@ module fpa_top_tb;
       $display("top bench: cycle %0d: EPS2 %h written", cycle, value);
     eps2_value = value;
     config_wait = 1;
+  endtask
+
+  // Wait until the group before the last one has sent its results and the last one
+  // has been taken in whole. LOADED_WAIT later the last group has been loaded and
+  // holds its softening value, whatever the register side does next.
+  task automatic wait_last_loaded();
+    wait_groups(closed_groups - 1);
+    wait_until(cycle + LOADED_WAIT);
+    $display("top bench: cycle %0d: group %0d loaded", cycle, closed_groups - 1);
   endtask
 
   task automatic settle_config();
@@ -648,8 +789,8 @@ module fpa_top_tb;
     int rise;
     logic [31:0] ignored;
 
-    wait_groups(closed_groups - 1);
-    wait_until(last_accept_cycle + 16 + random_range(0, 64));
+    wait_last_loaded();
+    wait_until(cycle + random_range(0, 64));
     @(reg_tick);
     fall = reg_cycle;
     reg_rst_n = 1'b0;
@@ -785,8 +926,8 @@ module fpa_top_tb;
     reg_expect(ADDR_ID, ID_VALUE, "ID");
     if (test_name == "malformed") check_clearing();
     else check_sticky("at the end");
-    $display("top bench: %0d results compared, %0d groups, %0d records accepted, %0d credits used",
-             results_total, groups_finished, accepted_total, received);
+    $display("top bench: %0d results compared, %0d groups, %0d records accepted, %0d credits used, %0d targets inserted",
+             results_total, groups_finished, accepted_total, received, inserted_targets);
   endtask
 
   // watchdog
@@ -801,6 +942,9 @@ module fpa_top_tb;
     int           compute_resets;
     int           total_entries;
     int           rise;
+    bit           eps2_written;
+    bit           insert_last;
+    int           waits;
 
     // read options
     void'($value$plusargs("test=%s", test_name));
@@ -816,13 +960,17 @@ module fpa_top_tb;
     credit_limit = 255;
     spurious_credits = 0;
     first_credit_forced = 0;
+    insert_percent = 0;
     case (test_name)
       "basic": begin
         credit_percent = 25;
         credit_limit = 8;
       end
       "full_group", "bank_boundary", "config", "reg_reset": ;
-      "malformed": gap_percent = 70;
+      "malformed": begin
+        gap_percent = 70;
+        insert_percent = 15;
+      end
       "credits": begin
         credit_percent = 3;
         credit_limit = 1;
@@ -841,18 +989,26 @@ module fpa_top_tb;
     endcase
     name_of_case = test_name;
     load_case(test_name);
+    if (test_name == "full_group") append_directed();
     parse_case();
     total_entries = 0;
     for (int g = 0; g < group_count; g++) total_entries += group_entries[g];
+    waits = 0;
+    for (int i = 0; i < stimulus_count; i++)
+      if (stimulus[i][135:132] inside {4'd5, 4'd6, 4'd9}) waits++;
     $display("top bench: T %0d, clock %.3f ns, seed %0d, credits %0d%% up to %0d outstanding",
              T, period_ns, seed, credit_percent, credit_limit);
+
+    // leave room for the crossing after SETTLE
+    if (LOADED_WAIT < SETTLE + 100) fail_now($sformatf("wait of %0d cycles too short for SETTLE %0d", LOADED_WAIT, SETTLE));
 
     fork
       run_clock();
       run_reg_clock(1.3 + 0.37 * (seed % 9));
       run_phases();
       run_reg_phases();
-      run_watchdog(3 * T * total_entries + 2000 * group_count + (credit_limit == 1 ? 150 : 10) * expected_count + 20000);
+      run_watchdog(3 * T * total_entries + 2000 * group_count + (credit_limit == 1 ? 150 : 10) * expected_count +
+                   (LOADED_WAIT + 100) * waits + 20000);
     join_none
 
     // release both resets, the compute one first in odd seeds
@@ -894,20 +1050,35 @@ module fpa_top_tb;
     for (int index = 0; index < stimulus_count; index++) begin
       op = stimulus[index][135:132];
       payload = stimulus[index][127:0];
+      eps2_written = index > 0 && stimulus[index - 1][135:132] inside {4'd4, 4'd5, 4'd6};
       case (op)
         4'd0, 4'd1, 4'd2, 4'd3: begin
           if (config_wait) settle_config();
           send_west(op == 4'd1 || op == 4'd2, op == 4'd2 || op == 4'd3, payload, op);
+
+          // Insert a target into the list of an open group. It must be dropped.
+          if (insert_percent > 0 && op == 4'd1 && group_open && chance(insert_percent)) begin
+            insert_last = chance(30);
+            send_west(1'b0, insert_last, random_wide(), insert_last ? 4'd3 : 4'd0);
+            inserted_targets++;
+          end
         end
         4'd4: begin
           wait_groups(closed_groups);
           write_eps2(payload[15:0]);
         end
-        // Wait for all groups but the last, so that the last one has been loaded
-        // and keeps the earlier value.
+        // Back-to-back writes wait only before the first one.
         4'd5: begin
-          wait_groups(closed_groups - 1);
+          if (!eps2_written) wait_last_loaded();
           write_eps2(payload[15:0]);
+        end
+
+        // write while the last group streams, and send the next group at once
+        4'd6: begin
+          wait_last_loaded();
+          write_eps2(payload[15:0]);
+          config_wait = 0;
+          if (line_group[next_line] >= closed_groups) fail_now("EPS2 written after the last group had finished");
         end
         4'd8: begin
           compute_reset(compute_resets == 0);
