@@ -31,14 +31,25 @@ include flow/tile/backend.mk
 include flow/top/top.mk
 
 # continuous integration
-CI_THREADS ?= 8
+# The function checks and the flow run side by side: 4 + 4 + 6 threads.
+.PHONY: ci ci-tile-function ci-top-function ci-tile-flow ci-top-early
 
 ci:
 	$(MAKE) model-test
-	$(SIGNOFF) run signoff/fpa_tile.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(BUILD)/signoff/ci-tile
-	$(SIGNOFF) run signoff/fpa_top.toml --only lock,design,bench,mutants -j $(CI_THREADS) --out $(BUILD)/signoff/ci-top
-	$(MAKE) FLOW_THREADS=$(CI_THREADS) tile-place tile-check-floorplan
-	$(SIGNOFF) run signoff/fpa_tile.toml --early $(TILE_BUILD)/3_place.odb -j $(CI_THREADS)
-	$(MAKE) FLOW_THREADS=$(CI_THREADS) top-synth
-	$(SIGNOFF) run signoff/fpa_top.toml --early $(TOP_BUILD)/1_synth.v -j $(CI_THREADS)
+	$(MAKE) -j 3 --output-sync=target ci-tile-function ci-top-function ci-tile-flow
+	$(MAKE) ci-top-early
 	@echo "ci: every step passed"
+
+ci-tile-function:
+	$(SIGNOFF) run signoff/fpa_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci-tile
+
+ci-top-function:
+	$(SIGNOFF) run signoff/fpa_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci-top
+
+ci-tile-flow:
+	$(MAKE) FLOW_THREADS=6 tile-place tile-check-floorplan
+	$(SIGNOFF) run signoff/fpa_tile.toml --early $(TILE_BUILD)/3_place.odb -j 6
+
+ci-top-early:
+	$(MAKE) FLOW_THREADS=6 top-synth
+	$(SIGNOFF) run signoff/fpa_top.toml --early $(TOP_BUILD)/1_synth.v -j 6
