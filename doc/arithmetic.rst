@@ -160,8 +160,11 @@ scaling is exact. The RTL holds the table as the following constants.
      - 0x3F36
      - 0x3F01
 
-For example, r2 = 1.0 (0x3F80) gives y0 = 0x3F7C (0.984375), and one Newton step returns y1 = 1.0 exactly. Over
-every r2 with an exponent field from 2 to 252, y1 is within 2^-7 of 1/sqrt(r2).
+For example, r2 = 1.0 (0x3F80) gives y0 = 0x3F7C (0.984375), and one Newton step returns y1 = 1.0 exactly. For
+every r2 from 2^-125 up to but not including 2^126 (exponent fields 2 to 252), y1 is within a relative 2^-7 of
+1/sqrt(r2). At the two ends of the range the Newton step loses a term to the flush after rounding. Below 2^-125
+h flushes to zero, and from 2^126 up g flushes to zero. In both cases t = 0 and u = 1.5, so y1 is 1.5 · y0
+rounded, up to 52% above 1/sqrt(r2).
 
 Special cases
 -------------
@@ -175,7 +178,8 @@ sign bit. Three values of r2 bypass the seed and the Newton step.
    * - Condition
      - Outcome
    * - r2 = +0 (coincident pair and a zero or subnormal softening)
-     - fx = fy = fz = p = +0, whatever the mass. The adders still run, so an accumulator holding -0 becomes +0.
+     - fx = fy = fz = p = +0, whatever the mass, so the adders add +0 to ax, ay and az and -0 to pot. Every
+       accumulator keeps its value, except that -0 in ax, ay or az becomes +0.
    * - r2 = +Inf (softening of +Inf or -Inf)
      - y1 = +0. A finite mass gives zeros signed as the products dictate. An Inf mass gives NaN (Inf x 0).
    * - r2 is NaN (softening is a NaN of either sign)
@@ -192,9 +196,6 @@ The other special cases follow from the operation rules.
      - The sign is ignored. 0xBF80 acts as 1.0 and 0xFF80 as +Inf.
    * - Subnormal softening (0x0001 to 0x007F, either sign)
      - Taken as zero.
-   * - r2 below 2^-125 or at 2^126 and above
-     - h (below) or g (above) flushes to zero, so u = 1.5 and y1 is 1.5 · y0 rounded, up to 52% above
-       1/sqrt(r2).
    * - r2 below about 2^-85 (a small softening and a coincident pair)
      - y3 overflows to +Inf and s is Inf. A coincident pair then gives fx = fy = fz = NaN (Inf x 0), while p stays
        finite.
@@ -225,4 +226,4 @@ You can run the model's own tests with ``python3 -m pytest model/test_model.py``
 NumPy's float32 addition wherever no subnormal occurs, and the BF16 multiply and add with an exact rational
 reference. They also check the conversions, the seed table and the special cases above, and they confirm that a
 truncating or ties-away rounding fails the same comparisons. The testbench vectors are written by
-``python3 model/gen_cases.py`` (option ``--targets-per-tile``, default 8) into ``tests/cases``.
+``python3 model/gen_cases.py`` (option ``--targets-per-tile``, default 6) into ``tests/cases``.

@@ -6,11 +6,14 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding was shown with
 a concrete failing case, and the plan was corrected before the RTL was
 written. Rows R1 to R10 come from the first review and rows C1 to C3 from a
-second review of the corrected plan. The last column says whether the test or
-run that covers the finding exists yet.
+second review of the corrected plan. Rows D1 and D2 were found during the
+design, D1 by working the cycle counts of the array and D2 in the first bench
+vectors.
 
 Tile bench runs are written as ``fpa_tile_tb +test=NAME`` and top bench runs
-as ``fpa_top_tb +test=NAME``.
+as ``fpa_top_tb +test=NAME``. The status is "passes" when every run in the
+row passes on the current design and "planned" when a run has not been made
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +24,7 @@ as ``fpa_top_tb +test=NAME``.
      - Severity
      - Fix
      - Covered by
-     - Exists
+     - Status
    * - R1
      - At T = 8 and P = 16 the last list entry leaves tile 0's dwell while
        about 19 interactions are still between read A and write-back. A
@@ -35,7 +38,7 @@ as ``fpa_top_tb +test=NAME``.
        only after its last write-back (drain rule D = P + 2).
      - ``fpa_tile_tb +test=one_entry``, ``+test=back_to_back`` and
        ``+test=list_lengths``, ``fpa_top_tb +test=bank_boundary``
-     - bench run
+     - passes
    * - R2
      - A tile that starts with its dwell-valid bit at 0 keeps the pipeline
        gate closed through reset. The stages keep random write enables and
@@ -43,9 +46,9 @@ as ``fpa_top_tb +test=NAME``.
        entry.
      - high
      - The synchronized reset opens every clock gate of its domain.
-     - four-state simulation after reset, ``fpa_tile_tb +test=reset_mid``,
-       ``fpa_top_tb +test=compute_reset``
-     - bench run, four-state run planned
+     - four-state run of both levels (``scripts/check_reset_x.py``),
+       ``fpa_tile_tb +test=reset_mid``, ``fpa_top_tb +test=compute_reset``
+     - passes
    * - R3
      - Each accumulator bit has a single clock pin. With only the Write 0 gate,
        a target load leaves the old sums in place. With only the Write 1 gate,
@@ -55,7 +58,7 @@ as ``fpa_top_tb +test=NAME``.
        (Write 0 or Write 1), and a 2:1 multiplexer selects zero on Write 1.
      - ``fpa_tile_tb +test=back_to_back``, whose second group follows nonzero
        first-group sums
-     - bench run
+     - passes
    * - R4
      - The east neighbour pulses its first credits in cycles 1 and 2 after a
        shared reset release, while the block's synchronizer still holds
@@ -70,7 +73,7 @@ as ``fpa_top_tb +test=NAME``.
      - ``fpa_top_tb +test=credits`` and ``+test=compute_reset``, with an
        assertion that the count never goes negative and a check that every
        credit granted is used
-     - bench run
+     - passes
    * - R5
      - With a toggle synchronizer, one write leaves the register-side toggle
        at 1. A register reset returns it to 0, and the compute side sees an
@@ -82,7 +85,7 @@ as ``fpa_top_tb +test=NAME``.
      - ``fpa_top_tb +test=compute_reset`` and ``+test=reg_reset``, each a
        reset alone in mid-traffic followed by a register access and a group
        in the first cycles after it
-     - bench run
+     - passes
    * - R6
      - The softening value was to be taken at a group boundary long after the
        crossing, while a second write could be changing the register side. A
@@ -92,8 +95,8 @@ as ``fpa_top_tb +test=NAME``.
        synchronized request, while the register side holds it still, and
        makes it active at the next LOAD.
      - ``fpa_top_tb +test=config`` (two writes 30 ns apart and a write during
-       a group), clock-domain crossing check
-     - bench run, crossing check planned
+       a group)
+     - passes
    * - R7
      - The plan set no insertion budget. With 350 ps of insertion in the tile
        and 350 ps in the top, the review estimated a 157 ps miss on the east
@@ -103,8 +106,8 @@ as ``fpa_top_tb +test=NAME``.
      - medium
      - Insertion at SS is at most 250 ps inside the tile and 250 ps from the
        top's root to the tile clock pins.
-     - clock-tree runs of the tile and the top, flat timing across the
-       hierarchy for skew and port paths
+     - clock-tree runs (``flow/tile/4_cts.tcl``, ``flow/top/4_cts.tcl``),
+       skew and port paths in ``scripts/check_flat_timing.py``
      - planned
    * - R8
      - With the chain-input minimum delay set to the neighbour's
@@ -116,18 +119,19 @@ as ``fpa_top_tb +test=NAME``.
      - The chain-input minimum delay is the neighbour's clock-to-output at FF
        less 15 ps and less the unshared derate (about 30 ps in all), so the
        receiving tile carries its own hold buffers.
-     - flat hold timing at FF across the hierarchy, count of hold buffers in
-       the top's channels (must be 0)
+     - hold at FF across the hierarchy in ``scripts/check_flat_timing.py``,
+       hold buffers in the channels in ``scripts/check_metrics.py`` (must be
+       0)
      - planned
    * - R9
      - ``SDFHx1`` at SS has 68 to 85 ps of clock-to-output and 25 to 33 ps of
        setup, and the derate on data and both clock paths takes about 65 ps.
        A stage sized to 1,016 ps misses by about 48 ps.
      - medium
-     - Stages are sized to about 940 ps of logic and wire, which may add one
-       or two stages to P. The accumulate loop stays at 4 cycles.
-     - placed timing of the tile at SS with scan flip-flops, clock gates,
-       derates and uncertainty
+     - Stages are sized to about 940 ps of logic and wire, which gave the
+       13-stage map. The accumulate loop stays at 4 cycles.
+     - tile clock-tree run at SS with scan flip-flops, clock gates, derates
+       and uncertainty (``flow/tile/4_cts.tcl``)
      - planned
    * - R10
      - The SRAM Liberty gives 1.345 pJ per clock edge. An ungated macro at
@@ -136,8 +140,8 @@ as ``fpa_top_tb +test=NAME``.
      - medium
      - Each SRAM clock is gated by its access enable through the clock-gate
        wrapper.
-     - power run of the top with the activity of
-       ``fpa_top_tb +test=workload``, IR run at that power
+     - the top's power run in sign-off with the activity of
+       ``fpa_top_tb +test=workload``, and its IR run at that power
      - planned
    * - C1
      - A short compute reset clears the active and held softening values. A
@@ -149,7 +153,7 @@ as ``fpa_top_tb +test=NAME``.
        stays low until a configuration has crossed after the reset.
      - ``fpa_top_tb +test=compute_reset`` (a short pulse, then a one-target
        group at once), ``fpa_tile_tb +test=reset_mid``
-     - bench run
+     - passes
    * - C2
      - Two ``EPS2`` writes 30 ns apart. The second write arrives while the
        first value is crossing, and clearing the pending flag at the end of
@@ -161,7 +165,7 @@ as ``fpa_top_tb +test=NAME``.
        crossing starts whenever the flag is set and none is in flight, so the
        later value wins and crosses next.
      - ``fpa_top_tb +test=config``
-     - bench run
+     - passes
    * - C3
      - In the top's IR-drop run the twelve tiles are abstracts and draw no
        current. The run sees only the top's own cells and the four SRAMs and
@@ -171,8 +175,37 @@ as ``fpa_top_tb +test=NAME``.
      - In the top's IR run each tile's supply pins are loaded with the tile
        power of the sustained workload, and the top grid is sized from that
        estimate.
-     - IR run of the top with tile currents
+     - the top's IR run in sign-off, with tile currents
      - planned
+   * - D1
+     - The held softening value was made active when LOAD started, and LOAD
+       waited only for the previous group's last result slot. After a full
+       group with free credits, ``cfg_eps2`` then changed while tile 11 still
+       computed the group's last entry, and five of its six targets took the
+       next group's value for that entry.
+     - high
+     - LOAD also waits SETTLE cycles after the previous group's last list
+       entry, so the value changes only after that entry has passed the
+       softening stage of every tile.
+     - ``fpa_top_tb +test=config``, op 6 (a write while a full group streams
+       and the next group waits, with the list ending on an entry at the
+       group's last target in tile 11)
+     - passes
+   * - D2
+     - The first vectors put no near pair in the groups that followed a
+       softening change or a reset. Far pairs hide the softening value below
+       BF16 resolution, so a stale value gave the same results and a fault
+       that kept it would have passed.
+     - medium
+     - Every group after a softening change or a reset carries a coincident
+       pair and a near pair.
+     - ``fpa_top_tb +test=compute_reset``, ``+test=reg_reset`` and
+       ``+test=config``
+     - passes
+
+R9 is open. The placed tile misses setup at SS by 36.3 ps, on the BF16 add
+that forms r2, and the clock-tree run has to recover it. The sign-off crossing
+check, which also covers R5, R6 and C2, has not run yet.
 
 The review also checked these points and found them sound: the accumulate
 loop at T = 6 (A = 4 against a revisit every 6 cycles), 4-bit hop and slot

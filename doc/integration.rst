@@ -65,8 +65,9 @@ Compute reset and credits
 The compute reset ``rst_n`` must be one net shared by the array and both link
 neighbours, because a compute reset drops the groups in flight and restarts
 the credit count on both sides at once. The array synchronizes ``rst_n``
-itself, so you can assert and release it asynchronously. Keep it low for at
-least three ``clk`` periods.
+itself, so you can assert and release it asynchronously. The shortest pulse
+and the overlap of both resets at power-up are given in the Resets section of
+the specification.
 
 After ``rst_n`` rises, the east neighbour must grant its first credit no
 earlier than cycle 8, where cycle n ends with the n-th rising edge of ``clk``.

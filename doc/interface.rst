@@ -10,7 +10,7 @@ links run on ``clk`` and abut their neighbours. The register port runs on
 ``reg_clk``. Inside the block the twelve tiles are joined by three chains.
 Their ports are listed at the end, for the tile testbench.
 
-T stands for ``TARGETS_PER_TILE`` (8), and a group holds at most 12T targets.
+T stands for ``TARGETS_PER_TILE`` (6), and a group holds at most 12T targets.
 Cycle n after ``rst_n`` rises is the ``clk`` cycle that ends with the n-th
 rising edge of ``clk`` after ``rst_n`` goes high. The reset timing itself is in
 the Resets section of the specification.
@@ -192,7 +192,8 @@ results of a group leave in the order in which its targets arrived.
 * after a compute reset, until a configuration has crossed (at most 32
   ``reg_clk`` cycles after ``rst_n`` rises, when the register domain is out of
   reset),
-* while neither bank of the list buffer can take a record.
+* while the skid buffer behind the pins fills, because neither bank of the
+  list buffer can take a record.
 
 The register domain's reset alone does not lower ``west_ready``.
 
@@ -300,7 +301,7 @@ flip-flops on ``reg_clk``, and the block samples them at the rising edge.
        that samples ``reg_req`` low
 
 While ``reg_ack`` is high, ``reg_rdata`` holds the read data, or 0 for a
-write. Its value at other times is undefined. A write has taken effect when
+write. It returns to 0 when ``reg_ack`` falls. A write has taken effect when
 ``reg_ack`` rises. ``reg_ack`` stays low while the register domain is in
 reset. A request that is raised during the reset, or in the first cycle after
 it, is served once the domain is out of reset. Its ``reg_ack`` rises no later
@@ -326,8 +327,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x4650_4108
-     - 0x4650_41TT, TT = T in hex (0x08)
+     - 0x4650_4106
+     - 0x4650_41TT, TT = T in hex
    * - 0x004
      - ``EPS2``
      - RW
@@ -348,7 +349,7 @@ Register map
      - ``INTERACTIONS``
      - RO
      - 0
-     - 12T (96) for each list entry issued into tile 0, modulo 2^32
+     - 12T for each list entry issued into tile 0, modulo 2^32
 
 .. list-table:: ``STATUS`` bits (31:6 read 0)
    :header-rows: 1
@@ -361,11 +362,13 @@ Register map
    * - 0
      - ``COMPUTE_RESET``
      - RO
-     - the compute domain is in reset or needs a configuration
+     - the synchronized "configuration needed" level is high (from a compute
+       reset until a configuration has crossed)
    * - 1
      - ``CONFIG_PENDING``
      - RO
-     - an ``EPS2`` value waits to cross or is crossing
+     - the pending flag, the request or the synchronized acknowledge of the
+       configuration crossing is high
    * - 2
      - ``ORPHAN``
      - W1C, sticky
@@ -373,12 +376,11 @@ Register map
    * - 3
      - ``OVERFLOW``
      - W1C, sticky
-     - a target was dropped, because it was beyond the 12T-th of its group or
-       came after the group's first list entry
+     - a target was dropped
    * - 4
      - ``LAST_ON_TARGET``
      - W1C, sticky
-     - a target arrived with ``west_last`` high
+     - a target arrived with ``west_last`` high, whether taken or dropped
    * - 5
      - ``NONFINITE``
      - W1C, sticky
@@ -387,10 +389,15 @@ Register map
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. ``STATUS`` bits
 2 to 5, ``GROUPS`` and ``INTERACTIONS`` are copies taken from the compute
 domain. A copy reflects the compute side at most 12 ``reg_clk`` cycles after
-the event. While ``COMPUTE_RESET`` reads 1, these copies read 0, and the
-register side clears its sticky bits. ``GROUPS`` and ``INTERACTIONS`` start
-again from 0 after a compute reset. Every copy of a counter is taken whole, so
-a read never mixes two values.
+the event. While ``COMPUTE_RESET`` reads 1, these copies are held at 0, so
+events from before a compute reset are lost. ``GROUPS`` and ``INTERACTIONS``
+restart from 0 on a compute reset and keep counting through a register reset.
+Every copy of a counter is taken whole, so a read never mixes two values.
+
+``COMPUTE_RESET`` follows the compute side through a synchronizer and clears
+as soon as a configuration has crossed. After a short compute reset it may
+already read 0, so do not rely on seeing it. If the register side never saw it
+high, sticky bits set before that reset can remain.
 
 Softening value in use
 ======================
@@ -450,8 +457,9 @@ Resets at the ports
      - 0x3F80, crosses after the reset and is used by groups whose LOAD starts
        after the crossing
    * - ``STATUS``
-     - ``COMPUTE_RESET`` reads 1, bits 2 to 5 read 0 and are cleared
-     - all bits cleared, then refreshed from the compute side
+     - ``COMPUTE_RESET`` reads 1 until a configuration has crossed, and bits
+       2 to 5 are cleared (see Register map)
+     - bits 2 to 5 cleared, then refreshed from the compute side
    * - ``GROUPS``, ``INTERACTIONS``
      - read 0, restart from 0
      - read 0 until the next copy, then the compute side's running count
@@ -497,8 +505,8 @@ When requests meet
    * - register request while the register domain is in reset
      - not acknowledged until the reset has ended, then served
    * - next group's records while the current group drains or sends results
-     - accepted into the free bank, and the next group's LOAD waits for the
-       current group's last result slot
+     - accepted into the free bank, and the next group's LOAD waits as the
+       Controller section of the specification describes
 
 Malformed west sequences
 ========================
@@ -519,12 +527,17 @@ Malformed west sequences
      - dropped, and the group continues with 12T targets and gives 12T
        results
      - ``OVERFLOW``
-   * - target with ``west_last`` high
-     - taken as a target, the flag is ignored and the group stays open
-     - ``LAST_ON_TARGET``
-   * - target after a list entry of an open group
+   * - target after the group's first list entry, before its last
      - dropped, and the group continues with the targets it had
      - ``OVERFLOW``
+   * - target with ``west_last`` high, within the first 12T and before the
+       first list entry
+     - taken as a target, the flag is ignored and the group stays open
+     - ``LAST_ON_TARGET``
+   * - target with ``west_last`` high that is dropped for one of the reasons
+       above
+     - dropped, and the group stays open
+     - ``OVERFLOW`` and ``LAST_ON_TARGET``
 
 A group that is never closed by a last entry stays open. The block has no
 time-out.
@@ -541,7 +554,8 @@ The Arithmetic section defines every case bit for bit. In summary:
    * - Case
      - Outcome
    * - r2 = +0 (a coincident pair with zero softening)
-     - fx, fy, fz and p are +0, so the pair adds no force
+     - the pair adds +0 to ax, ay and az and -0 to pot, so it leaves the
+       sums unchanged
    * - a product or sum beyond the range after rounding
      - Inf of the result's sign
    * - a result below the normal range after rounding
@@ -735,7 +749,6 @@ x, y and z in bits 31:0, 63:32 and 95:64. The cycle timing of every chain and
 the drain rule are in the Tile section of the specification.
 
 The tile testbench changes ``cfg_eps2`` only between groups. In the array the
-top can change it while the previous group's last entries are still in the
-pipeline, and the tile's timing rule in Softening at a group boundary of the
-specification keeps every group on one value. List entries must arrive at
-least T cycles apart.
+top changes it only after the previous group's last entry has passed the
+softening stage of every tile (Softening at a group boundary, in the
+specification). List entries must arrive at least T cycles apart.

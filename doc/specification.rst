@@ -32,10 +32,11 @@ Levels, clocks and modes
      - Value
    * - Tile, hard macro placed 12 times
      - ``fpa_tile``
-     - about 27,000 cells at T = 8
+     - 37,684 cells after synthesis at T = 6
    * - Top level
      - ``fpa_top``
-     - about 14,000 cells of its own, 12 tiles, 4 ``fakeram_256x128``
+     - about 6,000 cells of its own after synthesis, 12 tiles, 4
+       ``fakeram_256x128``
    * - Compute clock
      - ``clk``
      - 850 MHz (1.176 ns)
@@ -69,19 +70,19 @@ document follows from them.
      - 12
      - tiles in the chains
    * - ``TARGETS_PER_TILE`` (T)
-     - 8
-     - targets per tile, allowed from 6 to 10
+     - 6
+     - targets per tile, accepted from 6 to 10
    * - ``GROUP_TARGETS``
-     - 96
+     - 72
      - largest group, 12T
    * - ``PIPE_DEPTH`` (P)
-     - 16
+     - 13
      - cycles from read A to read B of one interaction
    * - ``ACC_LATENCY`` (A)
      - 4
      - cycles from read B until the sum can be read again
    * - ``TILE_DRAIN`` (D)
-     - 18
+     - 15
      - drain rule, P + 2
    * - ``BANK_RECORDS``
      - 512
@@ -92,6 +93,11 @@ document follows from them.
    * - ``SCAN_TOP``
      - 26
      - scan chains at the block pins
+
+T is 6 because of the tile's size. The first synthesis at T = 8 gave 39,853
+cells against the 27,000 planned, and each target slot adds about 900 cells.
+The low end of the accepted range therefore comes nearest the plan. The
+throughput does not depend on T.
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V,
 0 C) for hold, with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty. SLVT
@@ -109,25 +115,53 @@ distribution register of its own domain. The result is an active-high
 synchronous reset. Cycle n after ``rst_n`` rises is the ``clk`` cycle that ends
 with the n-th rising edge of ``clk`` after ``rst_n`` goes high. The top's
 compute flip-flops are out of reset for edge 4 (synchronizer edges 1 and 2,
-distribution register edge 3). Each tile registers its ``rst_n`` pin once more,
-so the tile flip-flops are out of reset one edge later, for edge 5. The
-register domain counts the same way on ``reg_clk``.
+distribution register edge 3). The tile's ``rst_n`` pin is driven by the top's
+distribution register and registered once more in the tile, so the tile
+flip-flops are out of reset one edge later, for edge 5. The register domain
+counts the same way on ``reg_clk``.
 
-Assertion passes through the same three registers, so a domain enters reset
-at the third or fourth edge after its pin falls. A low pulse that lasts at
-least three periods of the domain's clock always resets the domain. A shorter
-pulse either resets the whole domain for at least one cycle or is not seen at
-all. When a pin rises inside the sampling window of an edge, every count above
-can move one cycle later.
+Assertion passes through the same registers, and the rest of a domain takes
+its reset values at the fourth edge after the pin falls. The handshake outputs
+are reset one edge earlier, from the synchronizer output directly.
+``west_ready``, ``east_valid`` and ``reg_ack`` are low in every cycle from the
+third rising edge of their clock after the pin falls. A low pulse of at least
+two periods of the domain's clock always resets the domain. A shorter pulse
+either resets the whole domain for at least one cycle or is not seen at all.
+When a pin changes inside the sampling window of an edge, every count above
+can move one cycle later. At power-up the two resets should be low together
+for at least 4 ``reg_clk`` cycles.
 
 While a domain is in reset, every clock gate of that domain is open, so gated
 flip-flops see the edges that reset them.
 
-Every flip-flop resets synchronously, with two exceptions. The first stage of a
-synchronizer has no reset. The data fields of the chain registers, the pipeline
-stages, the link registers and the list buffer have no reset either, because a
-valid bit that does reset qualifies each of them and nothing reads a data field
-whose valid bit is low. The register file resets to zero.
+Registers without reset
+-----------------------
+
+Every flip-flop resets synchronously, except the registers below. The
+synchronizers and the tile's pin registers take their input on every edge.
+Every other register in the table is qualified by a valid bit that does reset,
+and nothing reads it while that bit is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Registers without reset
+   * - Both
+     - both stages of every synchronizer
+   * - Tile
+     - the chain input registers, valid bits included, which the tile ignores
+       as described under Chains. The ``cfg_eps2`` and ``rst_n`` pin
+       registers. The chain output data fields, the dwell data and last flag,
+       the pipeline data and slot registers, and the FP32 adder stages.
+   * - Top
+     - the west pin data, the skid buffer contents, the SRAM addresses and
+       write data, the SRAM read data and its select, ``east_data``, the
+       transfer register and the status snapshot
+
+The transfer register and the snapshot are kept out of reset on purpose. A
+reset of one domain must not change them while the other domain samples them.
 
 Reset of one domain alone
 -------------------------
@@ -161,10 +195,11 @@ other running.
      - low
      - unchanged
    * - Register port
-     - answers, ``STATUS.COMPUTE_RESET`` reads 1
+     - answers normally
      - ``reg_ack`` low
    * - Status and counters
-     - compute side cleared, register side reads 0
+     - compute side cleared, register side cleared while it sees
+       "configuration needed"
      - register side cleared, refreshed by the next snapshot
 
 The compute reset is shared with both link neighbours, which abut in the same
@@ -178,28 +213,29 @@ started before the register value crossed again would use the cleared value.
 To avoid this, the compute reset sets a "configuration needed" level. The
 register side synchronizes the level and sets its pending flag, so the current
 ``EPS2`` value crosses as soon as both domains are out of reset. The level
-clears when the compute side copies the crossed value. While it is set,
-``west_ready`` stays low and ``STATUS.COMPUTE_RESET`` reads 1. The first group
-after a compute reset therefore uses the value that ``EPS2`` reads back.
+clears when the compute side copies a crossed value. While it is set,
+``west_ready`` stays low. The first group after a compute reset therefore uses
+the value that ``EPS2`` reads back.
 
 Four-state behaviour
 --------------------
 
 A simulation with four-state logic must show no unknown value on a control
-output once a reset has taken hold (from edge 4 after the pin falls, edge 5 for
-a tile), with every input driven to a known value. The control outputs are
-``west_ready``, ``east_valid`` and ``reg_ack`` at the top and
-``list_out_valid``, ``tgt_out_valid`` and ``res_out_valid`` at the tile. A data
-output, and a qualifier such as ``east_last`` or ``res_out_full``, can be
-unknown while its valid output is low.
+output once a reset has taken hold, with every input driven to a known value.
+The control outputs are ``west_ready``, ``east_valid`` and ``reg_ack`` at the
+top, known from the third edge after their reset pin falls, and
+``list_out_valid``, ``tgt_out_valid`` and ``res_out_valid`` at the tile, known
+from the second edge after the tile's ``rst_n`` pin falls. A data output, and a
+qualifier such as ``east_last`` or ``res_out_full``, can be unknown while its
+valid output is low.
 
 Tile
 ====
 
-The tile has no index and no group control. Every group event travels on the
-three chains, and the chains route themselves by a hop count, so all twelve
-copies are identical. ``cfg_eps2`` and ``rst_n`` are registered at the tile
-pin.
+The tile has no index and no group control, and it has no ``ctl_*`` pins.
+Every group event travels on the three chains, and the chains route themselves
+by a hop count, so all twelve copies are identical. ``cfg_eps2`` and ``rst_n``
+are registered at the tile pin.
 
 Chains
 ------
@@ -237,14 +273,19 @@ Chains never stall.
        reads slot k through read A. ``list_out`` shows the entry with the same
        last flag in cycle i + T + 2.
 
-Target and result chains take two cycles per tile and the list chain T + 2.
+The chain input registers have no reset. The tile ignores every record in
+them while it is in reset and in the first cycle after. A record presented in
+cycle 1 after the tile's ``rst_n`` rises is dropped, and records are taken
+from cycle 2 on.
+
 Beyond the dwell, every chain crosses a tile in at most three cycles, as the
 controller's count requires. List entries must arrive at least T cycles apart.
 The controller guarantees this, and the tile need not handle closer entries.
 
 The controller addresses target t of a group with hop t / T and slot t mod T.
-The hop runs from 0 to 11 and the slot from 0 to T - 1, at most 9, so 4-bit
-fields carry both for every T from 6 to 10.
+The hop runs from 0 to 11 and the slot from 0 to T - 1, so 4-bit fields carry
+both for every T from 6 to 10. A slot number of T or above reads zero through
+read C and is ignored by Write 1.
 
 Target slots that were not loaded in a group still take part. They compute on
 stale data, and their results are never read.
@@ -254,8 +295,8 @@ Register file
 
 The register file has T entries of 224 bits: the position (x, y, z, 96 bits)
 and four FP32 accumulators (ax, ay, az, pot, 128 bits). It is built of scan
-flip-flops by synthesis. Every port path is single cycle, with no timing
-exception.
+flip-flops by synthesis and is cleared to zero in reset. Every port path is
+single cycle, with no timing exception.
 
 .. list-table::
    :header-rows: 1
@@ -295,21 +336,61 @@ Pipeline
 
 The interaction of dwell cycle k (list entry j, slot k) reads A in cycle c,
 reads B in cycle c + P and writes back through Write 0 at the edge that ends
-cycle c + P + 3. The FP32 add is spread over three stages, so a sum is
-readable again A = 4 cycles after its read B. P is 16. Each stage holds at
-most one BF16 multiply or add, one 32-bit subtract or one conversion, each
-with its rounding. The steps and their rounding are in the Arithmetic section.
+cycle c + P + 3. Each stage holds at most one BF16 multiply or add, one 32-bit
+subtract or one conversion, each with its rounding. The steps and their
+rounding are in the Arithmetic section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Cycle
+     - Work
+   * - c
+     - read A, 32-bit subtracts, mass from FP32 to BF16
+   * - c + 1
+     - differences from int32 to BF16
+   * - c + 2
+     - squares q1, q2, q3
+   * - c + 3
+     - a = q1 + q2 and b = q3 + e, with the softening value e from the pin
+       register
+   * - c + 4
+     - r2 = a + b
+   * - c + 5
+     - seed y0, h = r2 x 0.5, flags for a zero, infinite or NaN r2
+   * - c + 6
+     - g = y0 x y0
+   * - c + 7
+     - t = h x g
+   * - c + 8
+     - u = 1.5 - t
+   * - c + 9
+     - y1 = y0 x u, forced to +0 for an infinite r2 and to NaN for a NaN r2
+   * - c + 10
+     - y2 = y1 x y1 and p = bm x y1
+   * - c + 11
+     - y3 = y2 x y1
+   * - c + 12
+     - s = bm x y3
+   * - c + 13 (c + P)
+     - fx, fy, fz and read B
+   * - c + 14 to c + 16
+     - the three FP32 add stages, Write 0 at the end of c + 16
+
+Stage c + 3 takes the softening value from the tile's pin register, so an
+interaction that reads A in cycle c uses the value on ``cfg_eps2`` in cycle
+c + 2.
 
 Slot k is revisited by the next list entry T cycles later, with read B in
 cycle c + T + P. Its write-back is visible from cycle c + P + 4, so the
-accumulate loop has T - A spare cycles: 2 at T = 6 and 4 at T = 8. No
-forwarding is needed.
+accumulate loop has T - A = 2 spare cycles and needs no forwarding.
 
 **Drain rule.** Let ``list_out`` show a group's last entry in cycle L. The
 last dwell cycle reads A in cycle L - 1, so the tile's last write-back is
 visible from cycle L + P + 3. A result record at ``res_in`` in cycle j reads C
 in cycle j + 1. A result slot that reaches ``res_in`` in cycle L + D or later,
-with D = P + 2 = 18, therefore reads final accumulators.
+with D = P + 2, therefore reads final accumulators.
 
 Clock gates
 -----------
@@ -324,40 +405,21 @@ the pin registers run on the free clock.
 
    * - Gate
      - Instances
-     - Open
+     - Enable
    * - Position
      - one per entry
-     - in the cycle of a Write 1 to the entry
+     - Write 1 to the entry, or reset
    * - Accumulator
      - one per entry
-     - in the cycle of a Write 0 or Write 1 to the entry
+     - Write 0 or Write 1 to the entry, or reset
    * - Pipeline
      - one, or copies with the same enable
-     - while an entry dwells and for P + 4 cycles after the last dwell cycle
-   * - Every gate
-     -
-     - while the compute domain is in reset
+     - reset, a dwell cycle, or a hold counter that is not zero
 
-A counter reloaded on every dwell cycle drives the pipeline gate. The last
-write-back of a dwell cycle c happens at the edge that ends cycle c + P + 3,
-one cycle inside the window, so no interaction is frozen in the pipeline when
-the gate closes.
-
-Softening at a group boundary
------------------------------
-
-The top changes ``cfg_eps2`` at the start of a group's LOAD, which can come
-while the previous group's last entry still dwells in tile 11. The change is
-never earlier than the cycle after the previous group's last result slot was
-issued. The worst case is the previous group's last target in tile 11, slot s.
-Its read A is in cycle I + 11(T + 2) + 2 + s, where I is the cycle in which the
-last entry was issued to tile 0. Its result slot cannot be issued before cycle
-I + 12T + P + 4 + s, so ``cfg_eps2`` changes in cycle I + 12T + P + 5 + s at
-the earliest, and the tile's pin register shows the new value one cycle
-later. An interaction must therefore take the softening value from the pin
-register no later than T + P - 19 cycles after its read A. That is 3 cycles at
-T = 6 and 5 cycles at T = 8. The next group's first interaction reads A in tile 0 at least
-two cycles after the change and always sees the new value.
+The hold counter is reloaded with P + 4 = 17 on every dwell cycle and counts
+down to zero. The last write-back of a dwell cycle c happens at the edge that
+ends cycle c + P + 3, one cycle inside the window, so no interaction is frozen
+in the pipeline when the gate closes.
 
 Top
 ===
@@ -366,104 +428,134 @@ West link and groups
 --------------------
 
 A group is 1 to 12T targets followed by one or more list entries, the last
-flagged with ``west_last``. The west link registers its inputs at the pins and
-drives ``west_ready`` from a flip-flop, with a skid buffer behind it. A group
-opens with its first target and ends with its last list entry. A list entry
-while no group is open, a target beyond the 12T-th, a target after the group's
-first list entry and ``west_last`` on a target are malformed. Their outcomes
-are in the Interface section.
+flagged with ``west_last``. A group opens with its first target and ends with
+its last list entry. The west link registers its inputs at the pins and moves
+each accepted record into a skid buffer of four entries, from which the list
+buffer takes it. ``west_ready`` comes from a flip-flop. For the next cycle it
+is set when the records in the skid buffer, the record moving in from the pin
+register in this cycle and the current ``west_ready`` add up to 3 or less, and
+no configuration is needed. Malformed records are dropped as they leave the
+skid buffer, and their outcomes are in the Interface section.
 
 List buffer
 -----------
 
 The list buffer has two banks, each of two ``fakeram_256x128`` macros holding
-512 records of 128 bits. A bank holds one segment of one group. The first
-segment of a group holds its targets and then its first list entries. Later
-segments hold list entries only. A bank closes when it is full or when it takes
-the group's last entry, and the other bank then fills as soon as it is free.
-Header registers of each bank hold its target count, its entry count and
+512 records of 128 bits. SRAM k belongs to bank k / 2, and address bit 8
+selects SRAM k mod 2 of the bank. A bank holds one segment of one group. The
+first segment of a group holds its targets and then its first list entries.
+Later segments hold list entries only. A bank closes when it is full or when it
+takes the group's last entry, and the other bank then fills as soon as it is
+free. Header registers of each bank hold its target count, its entry count and
 whether the segment ends the group.
 
-A group of the largest size at T = 10 has 120 targets, which leaves 392 list
-entries in its first segment. Any group therefore fits its targets and at
-least one list entry into one bank.
+A full group of 72 targets leaves 440 list entries in its first segment, so
+every group fits its targets and at least one list entry into one bank.
 
 One bank fills from the link at up to one record per cycle while the other
-streams one list entry every T cycles. A bank that has streamed 512 entries
-in 512T cycles can be refilled in 512 cycles, so a list longer than one bank
+streams one list entry every T cycles. A list longer than one bank therefore
 streams without a gap when the walker keeps up. Because the next group's first
 segment waits in a bank, the link keeps accepting records while the current
 group drains.
 
-The clock of each SRAM is gated through ``fpa_clock_gate`` by its access
-enable.
+The clock of each SRAM is gated through ``fpa_clock_gate``, and the gate
+opens on an access or in reset.
 
 Controller
 ----------
 
-The controller takes each group through four phases. A target, list entry or
-result slot is "issued" in the cycle in which it is presented at tile 0's
-input.
+The controller decides at most one target, list entry or result slot per
+cycle. The decision reaches tile 0's pins three registers later (decision,
+SRAM access and read data), and that cycle is the one in which the record is
+issued. Result slots pass through the same three registers. The controller
+takes each group through four phases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 38 50
+   :widths: 12 43 45
 
    * - Phase
      - Starts
      - Action
    * - LOAD
-     - when the bank holding the group's first segment has closed and the
-       previous group's last result slot has been issued (or no group has
-       run since the compute reset)
+     - when the bank holding the group's first segment has closed, the
+       previous group's last result slot has been decided, and SETTLE
+       cycles have passed since the previous group's last list entry was
+       decided
      - makes the held softening value active on ``cfg_eps2``, then issues the
        N targets one per cycle, target t with hop t / T and slot t mod T
    * - STREAM
-     - in the cycle after the last target at the earliest
-     - issues the list entries one every T cycles, exactly T apart while the
-       next entry stands in a closed bank, the last with ``list_in_last``
-       (a bank swap costs no cycle)
+     - in the cycle after the last target is decided
+     - issues the list entries exactly T cycles apart while the next entry
+       stands in a closed bank, the last with ``list_in_last`` (a bank swap
+       costs no cycle)
    * - DRAIN
      - after the last entry, issued in cycle I
-     - waits until cycle I + T + 2 + D
+     - waits for the drain described below
    * - RESULTS
-     - in cycle I + T + 2 + D at the earliest
+     - when the drain ends
      - issues N empty result slots in target order (hop t / T, slot t mod T,
        full = 0), at most one per cycle and only while the credits exceed the
        slots in flight
 
-The drain start covers every tile, not only tile 0. Tile k shows the last
-entry on ``list_out`` in cycle I + (k + 1)(T + 2). Its first result slot is
-issued no earlier than kT cycles after the first slot and needs 2k cycles to
-reach it. Both sides of the drain rule grow by k(T + 2), so the rule holds in
-tile k when it holds in tile 0.
+When no group has run since the compute reset, the conditions on the previous
+group hold at once.
+
+The drain is timed so that the first result slot reaches tile 0 in cycle
+I + T + 2 + D = I + 23 when a credit is free, and later when none is. The
+drain rule then holds in every tile, not only in tile 0. Tile k shows the last entry on ``list_out`` in cycle
+I + (k + 1)(T + 2). Its first result slot is issued no earlier than kT cycles
+after the first slot and needs 2k cycles to reach it. Both sides of the drain
+rule grow by k(T + 2), so the rule holds in tile k when it holds in tile 0.
 
 The next group cannot disturb the current one. Target and result chains both
 take two cycles per tile, so a target issued after the last result slot never
 overwrites a result that has not been read. A target load also reaches its
-slot at least T + 1 cycles after the slot's last write-back of the previous
-group, even for a slot that was not loaded.
+slot at least SETTLE - P - 2 = 104 cycles after the slot's last write-back of
+the previous group, even for a slot that was not loaded.
 
-Results leave tile 11's ``res_out``, are registered once and are sent on
-``east_*``. ``east_last`` marks the group's N-th result. A result slot issued
-in cycle x leaves on ``east_valid`` in cycle x + 25.
+Softening at a group boundary
+-----------------------------
+
+The held softening value becomes active when a group's LOAD starts, and the
+tiles of the previous group must have finished with the old value by then.
+SETTLE covers the slowest case, the previous group's last entry in tile 11:
+
+   SETTLE = TILES(T + 2) + T + P + 4 = 119 cycles
+
+The count starts with the decision of the previous group's last entry, three
+cycles before it is issued in cycle I. The new value therefore reaches
+``cfg_eps2`` no earlier than cycle I + SETTLE - 1. The last interaction of
+that entry in tile 11 reads A in cycle I + 11(T + 2) + T + 1 and uses
+``cfg_eps2`` of cycle I + 12(T + 2) + 1 = I + 97, well before the change. The
+next group's first interaction reads A in tile 0 at least N + 5 cycles after
+the change and always sees the new value.
 
 East link and credits
 ---------------------
+
+Results leave tile 11's ``res_out``, are registered once and are sent on
+``east_*``. Tile 11's ``list_out_*`` and ``tgt_out_*`` are left unconnected. A result slot issued in cycle x leaves on ``east_valid`` in cycle
+x + 25. The east link counts the results that leave against the group's size
+and raises ``east_last`` with the N-th. A small group's RESULTS phase can
+start while the previous group's last results are still in the chain, so the
+next group's size waits in a second register until the previous group's last
+result has left.
 
 The east neighbour returns one credit for every cycle in which it holds
 ``east_credit`` high. The block counts credits from cycle 4 after ``rst_n``
 rises and ignores earlier pulses and pulses during reset. The neighbour grants
 no credit before cycle 8, which leaves a margin for a late synchronizer. The
-count falls by one when a result leaves (``east_valid``). Slots in flight are
-the slots issued whose results have not yet left, and a slot is issued only
-while the count exceeds them, so the block never sends without a credit.
+count falls by one when a result leaves (``east_valid``). A slot counts as in
+flight from the cycle in which the controller decides it until its result
+leaves. A slot is decided only while the count exceeds the slots in flight, so
+the block never sends without a credit.
 
 The credit count is 8 bits wide, so the neighbour can have at most 255 credits
-outstanding. A slot takes 25 cycles from issue to ``east_valid``. A neighbour
-that grants all 255 credits and returns each one within about 225 cycles of its
-result therefore receives one result per cycle. The slots-in-flight count never
-exceeds the credit count and has the same width.
+outstanding. A neighbour that grants all 255 credits and returns each one
+within about 225 cycles of its result therefore receives one result per cycle.
+The slots-in-flight count never exceeds the credit count and has the same
+width.
 
 Register block and crossings
 ----------------------------
@@ -481,7 +573,8 @@ and the meaning of time, Metastability and clock-domain crossings).
 #. A write to ``EPS2`` updates the register and sets the pending flag.
 #. When the flag is set and no crossing is in flight, the register side copies
    ``EPS2`` into the transfer register, clears the flag and raises the
-   request. A write in the same cycle sets the flag again.
+   request. A crossing is in flight while the request or the synchronized
+   acknowledge is high. A write in the same cycle sets the flag again.
 #. On the synchronized request the compute side copies the transfer register
    into its holding register, clears "configuration needed" and raises the
    acknowledge.
@@ -490,16 +583,18 @@ and the meaning of time, Metastability and clock-domain crossings).
    LOAD.
 
 The reset of either domain sets the pending flag again. The register side's
-flag resets to 1, and the compute side's "configuration needed" level sets it
-after a compute reset. The array therefore always runs with the value that the
-register reads back.
+flag resets to 1. While the register side sees "configuration needed", it sets
+the flag whenever no crossing is in flight. A crossing that was in flight when
+the compute reset came can clear the level first, and then one redundant
+crossing follows. The array always runs with the value that the register
+reads back.
 
 A status crossing returns status and counters. It is a free-running four-phase
 loop. On each synchronized request the compute side copies its status and
 counters into a snapshot and clears its sticky event bits, which move into the
 register side's sticky bits. Reads return the register side's copies, which
-lag the compute side by a few ``reg_clk`` cycles. The bounds on both crossings
-are in the Interface section.
+lag the compute side by a few ``reg_clk`` cycles. The register side clears its
+copies while it sees "configuration needed". The bounds on both crossings are in the Interface section.
 
 Throughput
 ==========
@@ -507,21 +602,21 @@ Throughput
 While a list streams, every tile performs one interaction per cycle, so the
 array performs 12 interactions per cycle at any T. You measure this at the
 west link. In steady state, with both banks full and the walker always valid,
-the link accepts records in bursts of one bank (512 records, one per cycle)
-and then waits until a bank is free. Over whole bank periods it accepts one
-list record every T cycles, and every record gives 12T interactions. The
-throughput is
+the link accepts records in bursts as banks become free, up to one per cycle,
+and then waits. On average it accepts one list record every T cycles, and
+every record gives 12T interactions. The throughput is
 
    interactions per cycle = 12T x (list records accepted) / cycles = 12.
 
-The sustained workload counts over two bank streams inside one group's list,
-from the first record accepted into a bank to the first record accepted into
-the bank two fills later. It prints the figure as ``FIGURE
-interactions_per_cycle``, and it must be at least 12.0.
+The sustained workload measures from the 16th record of bank segment a to the
+16th record of segment a + 2, where both segments belong to one group's list.
+It prints the figure as ``FIGURE interactions_per_cycle``, and it must be at
+least 12.0.
 
-Between two groups the array is idle for the drain, the result slots and the
-next group's targets, about T + 2 + D + 24T cycles for full groups (220
-cycles at T = 8). A group of 1,536 list entries loses about 2% to this gap.
+Between two full groups SETTLE sets the gap. The next group's first entry is
+issued in cycle I + SETTLE + 12T + 2, about 187 cycles later than the next
+entry of a streaming list. A group of 1,536 list entries loses
+about 2% to this gap.
 
 Floorplan
 =========
@@ -530,13 +625,15 @@ Tile outline
 ------------
 
 The tile is a rectangle of width W and height 2W, with its west and east edges
-the long ones, at 58% utilization. At 27,000 cells, about 4,300 of them scan
-flip-flops (0.36 um² each as ``SDFHx1``), the standard cells take about
-4,150 um² after scan insertion, clock tree and repair. The core area is then
-4,150 / 0.58 = 7,155 um² = 2W², which gives W = 59.8 um. On the ASAP7 rows
-(0.270 um) and sites (0.054 um) the nearest outline is 59.94 by 119.88 um
-(1,110 sites wide and 444 rows high), at 57.8%. The outline follows
-the first synthesis.
+the long ones. The synthesized cells take 4,628 um², and swapping the 4,212
+flip-flops for ``SDFHx1`` adds 307 um². With 2% for the clock tree and 8% for
+timing repair, 5,429 um² is planned, and at 58% utilization the core needs
+9,360 um². The core is the die less a 1.08 um margin on every side, so
+(W - 2.16)(2W - 2.16) = 9,360 um² gives W = 70.0 um. W is rounded to a whole
+number of rows (0.27 um), which keeps both sides on the row and site grids and
+the aspect at exactly 2. The tile is 69.93 by 139.86 um (259 by 518 rows), at
+58.2% planned core utilization. Placed, its 38,846 cells fill 54.6% of the
+core.
 
 The register file sits across the middle of the tile. The pipeline head
 (subtractors, rounding, squares and sums) lies above it on the west side. The
@@ -547,9 +644,9 @@ register file. The write-back therefore spans only the height of the file.
 The list and target chains cross at the height of the register file, and the
 result chain runs along the south band. Each chain has its input pins on the
 west edge and its output pins on the east edge at the same height. The 373
-pins of each side edge take 15% of the 2,497 M4 tracks of a 119.88 um edge.
-``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and ``cfg_eps2``
-(27 pins) enter on the north edge. The tile routes on M1 to M6.
+pins of each side edge stand on every third M4 track (0.144 um) and take 54 um
+of the edge. ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and
+``cfg_eps2`` (27 pins) enter on the north edge. The tile routes on M1 to M6.
 
 Top arrangement
 ---------------
@@ -561,7 +658,7 @@ The tiles form a snake of three rows of four, in orientations R0 and MY only.
           north: reg_*, clocks, resets, scan_*       (register block, crossings)
      +--------+------+---+------+---+------+---+------+------+
      |        | T8 > |   | T9 > |   | T10> |   | T11> | east | -> east_*
-     | SRAM   |------ row channel, at most 10 um -----|      |
+     | SRAM   |------ row channel -------------------|      |
      | column | <T7  |   | <T6  |   | <T5  |   | <T4  | turn |
      | and    |  MY  |   |  MY  |   |  MY  |   |  MY  | 0->1 |
      | ctrl,  |------ row channel -------------------|      |
@@ -578,10 +675,12 @@ at the same height on both edges, a hop inside a row is a straight wire across
 its channel.
 
 The channels between tiles are at most 10 um wide and carry the broadcast of
-``cfg_eps2``, ``rst_n`` and ``scan_en`` besides the chain hops. A turn carries
-the 373 chain wires about 140 um up a 10 um strip on M3, M5 and M7. The strip
-has 277, 208 and 156 tracks on these layers, so a turn uses 58% of them.
-Repeaters in the strip drive it within one cycle.
+``cfg_eps2``, ``rst_n`` and ``scan_en`` besides the chain hops. The tiles stand
+on a grid of 0.432 um by 2.16 um that the rows, the sites and the M4 and M5
+tracks share, which makes the channels 9.558 um between columns and 9.18 um
+between rows. A turn carries the 373 chain wires about 150 um north. In the
+14 um east strip the M3, M5 and M7 tracks number 388, 291 and 218, so the turn
+uses 42% of them. Repeaters in the strip drive it within one cycle.
 
 The four SRAMs (16.72 by 84.0 um each) stand in a column along the west edge,
 with their pins facing the controller. ``west_*`` enter on the west edge at
@@ -589,10 +688,10 @@ the height of T0, ``east_*`` leave on the east edge at the height of T11, and
 the register port, clocks, resets and scan use the north edge. The top routes
 on M1 to M7 and keeps M8 and M9 for power.
 
-The tile array takes 4 x 59.94 + 3 x 10 = 270 um by 3 x 119.88 + 2 x 10 =
-380 um. With a west strip of about 45 um for the SRAM column, the controller
-and the turn, an east strip of about 25 um and a north strip of about 20 um,
-the top is about 340 by 400 um. The first placement corrects this estimate.
+The tile array takes 4 x 69.93 + 3 x 9.558 = 308.4 um by 3 x 139.86 + 2 x 9.18
+= 437.9 um. A west strip of 40.6 um for the SRAM column, the controller and the
+turn, the east strip, a 9.6 um strip above row 2 and a 2.16 um core margin
+bring the top to 367.4 by 452.0 um.
 
 Clock and power
 ===============
@@ -679,9 +778,8 @@ The budget of one pipeline stage at SS is derived below.
    * - Logic and wire in one stage
      - about 940
 
-Stages are sized to about 940 ps of logic and wire. This may add one or two
-stages to P, which moves D with it. The accumulate loop stays at A = 4
-cycles.
+Stages are sized to about 940 ps of logic and wire, which gives the stage map
+of the Pipeline section. The accumulate loop stays at A = 4 cycles.
 
 A hop from tile to tile is a wire between two flip-flops, so its hold check
 compares two events of one clock edge and no change of period repairs it
@@ -728,9 +826,7 @@ In the RTL the tile's ``scan_out[2c]`` drives its ``scan_in[2c + 1]``. The
 tile's ``scan_out`` and the top's ``scan_out[25:24]`` are tied to 0 in the RTL
 and stitched in layout.
 
-No chain may hold more than 2,500 flip-flops. A tile at T = 8 has about 4,300
-flip-flops, about 1,075 per chain, so a joined top chain holds about 2,150. At
-T = 10 the register file grows by 448 flip-flops and a joined chain reaches
-about 2,370. A tile chain must stay at or below 1,250 flip-flops. Chain 24
-holds every flip-flop of the top's own compute logic, so that logic must also
-stay at or below 2,500 flip-flops.
+No chain may hold more than 2,500 flip-flops, and a tile chain must stay at
+or below 1,250. Split over four chains, the tile's flip-flops come to about
+1,053 per chain, so a joined top chain holds about 2,106. Chain 24 holds every flip-flop of the top's
+own compute logic, so that logic must also stay at or below 2,500 flip-flops.

@@ -471,7 +471,7 @@ def generate_top(name, builder, targets_per_tile, output):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--targets-per-tile", type=int, default=8)
+    parser.add_argument("--targets-per-tile", type=int, default=6)
     parser.add_argument("--output", default=os.path.join(REPO, "tests", "cases"))
     args = parser.parse_args()
     if not 1 <= args.targets_per_tile <= 15:
