@@ -7,7 +7,7 @@ package fpa_pkg;
   localparam int GROUP_TARGETS = TILES * TARGETS_PER_TILE;
 
   // pipeline timing
-  localparam int PIPE_DEPTH = 13;
+  localparam int PIPE_DEPTH = 16;
   localparam int ACC_LATENCY = 4;
   localparam int TILE_DRAIN = PIPE_DEPTH + 2;
 

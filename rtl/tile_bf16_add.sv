@@ -1,5 +1,6 @@
-// BF16 adder
+// BF16 adder over two stages
 module tile_bf16_add (
+  input  logic        clk,
   input  logic [15:0] a,
   input  logic [15:0] b,
   output logic [15:0] sum
@@ -8,7 +9,6 @@ module tile_bf16_add (
   // Classify operands
   logic a_zero, a_inf, a_nan;
   logic b_zero, b_inf, b_nan;
-  logic invalid;
 
   assign a_zero = (a[14:7] == 8'h00);
   assign b_zero = (b[14:7] == 8'h00);
@@ -16,7 +16,6 @@ module tile_bf16_add (
   assign b_inf = (b[14:7] == 8'hFF) && (b[6:0] == 7'h00);
   assign a_nan = (a[14:7] == 8'hFF) && (a[6:0] != 7'h00);
   assign b_nan = (b[14:7] == 8'hFF) && (b[6:0] != 7'h00);
-  assign invalid = a_nan || b_nan || (a_inf && b_inf && (a[15] != b[15]));
 
   // Order by magnitude, taking a flushed zero as the smallest
   logic [14:0] a_magnitude, b_magnitude;
@@ -56,7 +55,24 @@ module tile_bf16_add (
   assign total = subtract ? ({1'b0, big_significand, 3'b000} - {1'b0, aligned})
                           : ({1'b0, big_significand, 3'b000} + {1'b0, aligned});
 
-  // Normalize on the carry or the leading one
+  // Register the raw sum and the special cases (stage 1)
+  logic        s1_big_sign;
+  logic        s1_zero_sign;
+  logic [7:0]  s1_exponent;
+  logic [11:0] s1_total;
+  logic        s1_nan, s1_inf, s1_inf_sign;
+
+  always_ff @(posedge clk) begin
+    s1_big_sign <= big_sign;
+    s1_zero_sign <= a[15] & b[15];
+    s1_exponent <= big_exponent;
+    s1_total <= total;
+    s1_nan <= a_nan || b_nan || (a_inf && b_inf && (a[15] != b[15]));
+    s1_inf <= a_inf || b_inf;
+    s1_inf_sign <= a_inf ? a[15] : b[15];
+  end
+
+  // Normalize on the carry or the leading one (stage 2)
   logic [3:0]  leading;
   logic [10:0] shifted;
   logic        carry;
@@ -65,17 +81,17 @@ module tile_bf16_add (
   logic signed [9:0] exponent_norm;
 
   tile_lzc #(.WIDTH(11)) u_lzc (
-    .value (total[10:0]),
+    .value (s1_total[10:0]),
     .count (leading)
   );
 
-  assign shifted = total[10:0] << leading;
-  assign carry = total[11];
-  assign fraction = carry ? total[10:4] : shifted[9:3];
-  assign guard = carry ? total[3] : shifted[2];
-  assign sticky = carry ? (total[2:0] != 3'b000) : (shifted[1:0] != 2'b00);
-  assign exponent_norm = carry ? $signed({2'b00, big_exponent}) + 10'sd1
-                               : $signed({2'b00, big_exponent}) - $signed({6'b0, leading});
+  assign shifted = s1_total[10:0] << leading;
+  assign carry = s1_total[11];
+  assign fraction = carry ? s1_total[10:4] : shifted[9:3];
+  assign guard = carry ? s1_total[3] : shifted[2];
+  assign sticky = carry ? (s1_total[2:0] != 3'b000) : (shifted[1:0] != 2'b00);
+  assign exponent_norm = carry ? $signed({2'b00, s1_exponent}) + 10'sd1
+                               : $signed({2'b00, s1_exponent}) - $signed({6'b0, leading});
 
   // Round to nearest even
   logic       round_up;
@@ -87,12 +103,11 @@ module tile_bf16_add (
   assign exponent = exponent_norm + $signed({9'b0, rounded[7]});
 
   // Select special results, an exact zero taking the AND of the signs
-  assign sum = invalid                 ? 16'h7FC0 :
-               a_inf                   ? {a[15], 8'hFF, 7'h00} :
-               b_inf                   ? {b[15], 8'hFF, 7'h00} :
-               (total == 12'h000)      ? {a[15] & b[15], 15'h0000} :
-               (exponent >= 10'sd255)  ? {big_sign, 8'hFF, 7'h00} :
-               (exponent <= 10'sd0)    ? {big_sign, 15'h0000} :
-                                         {big_sign, exponent[7:0], rounded[6:0]};
+  assign sum = s1_nan                  ? 16'h7FC0 :
+               s1_inf                  ? {s1_inf_sign, 8'hFF, 7'h00} :
+               (s1_total == 12'h000)   ? {s1_zero_sign, 15'h0000} :
+               (exponent >= 10'sd255)  ? {s1_big_sign, 8'hFF, 7'h00} :
+               (exponent <= 10'sd0)    ? {s1_big_sign, 15'h0000} :
+                                         {s1_big_sign, exponent[7:0], rounded[6:0]};
 
 endmodule

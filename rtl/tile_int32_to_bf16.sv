@@ -1,15 +1,9 @@
 // Int32 to BF16 conversion
 module tile_int32_to_bf16 (
-  input  logic [31:0] value,
+  input  logic        sign,
+  input  logic [31:0] magnitude,
   output logic [15:0] result
 );
-
-  // Take the magnitude, where -2^31 stays 2^31
-  logic        sign;
-  logic [31:0] magnitude;
-
-  assign sign = value[31];
-  assign magnitude = sign ? (32'd0 - value) : value;
 
   // Normalize the leading one to bit 31
   logic [5:0]  leading;

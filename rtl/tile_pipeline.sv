@@ -24,7 +24,7 @@ module tile_pipeline
 );
 
   localparam int P = PIPE_DEPTH;
-  localparam int ARITH_STAGES = 13;
+  localparam int ARITH_STAGES = 16;
   localparam int PAD_STAGES = P - ARITH_STAGES;
   localparam int TAIL = P + 3;
   localparam int HOLD = P + 4;
@@ -73,35 +73,45 @@ module tile_pipeline
     end
   end
 
-  // Subtract positions and convert the mass (stage 0)
+  // Subtract positions both ways and convert the mass (stage 0)
   logic [31:0] dx, dy, dz;
+  logic [31:0] neg_dx, neg_dy, neg_dz;
   logic [15:0] mass;
 
   assign dx = dwell_data[31:0] - target_position[31:0];
   assign dy = dwell_data[63:32] - target_position[63:32];
   assign dz = dwell_data[95:64] - target_position[95:64];
+  assign neg_dx = target_position[31:0] - dwell_data[31:0];
+  assign neg_dy = target_position[63:32] - dwell_data[63:32];
+  assign neg_dz = target_position[95:64] - dwell_data[95:64];
 
   tile_fp32_to_bf16 u_mass (
     .value  (dwell_data[127:96]),
     .result (mass)
   );
 
-  logic [31:0] s0_dx, s0_dy, s0_dz;
+  // Keep sign and magnitude, so that the conversion starts at its leading
+  // zero count. A difference of -2^31 keeps the magnitude 2^31.
+  logic        s0_sign_x, s0_sign_y, s0_sign_z;
+  logic [31:0] s0_mag_x, s0_mag_y, s0_mag_z;
   logic [15:0] s0_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s0_dx <= dx;
-    s0_dy <= dy;
-    s0_dz <= dz;
+    s0_sign_x <= dx[31];
+    s0_sign_y <= dy[31];
+    s0_sign_z <= dz[31];
+    s0_mag_x <= dx[31] ? neg_dx : dx;
+    s0_mag_y <= dy[31] ? neg_dy : dy;
+    s0_mag_z <= dz[31] ? neg_dz : dz;
     s0_mass <= mass;
   end
 
   // Convert differences to BF16 (stage 1)
   logic [15:0] bdx, bdy, bdz;
 
-  tile_int32_to_bf16 u_convert_x (.value(s0_dx), .result(bdx));
-  tile_int32_to_bf16 u_convert_y (.value(s0_dy), .result(bdy));
-  tile_int32_to_bf16 u_convert_z (.value(s0_dz), .result(bdz));
+  tile_int32_to_bf16 u_convert_x (.sign(s0_sign_x), .magnitude(s0_mag_x), .result(bdx));
+  tile_int32_to_bf16 u_convert_y (.sign(s0_sign_y), .magnitude(s0_mag_y), .result(bdy));
+  tile_int32_to_bf16 u_convert_z (.sign(s0_sign_z), .magnitude(s0_mag_z), .result(bdz));
 
   logic [15:0] s1_bdx, s1_bdy, s1_bdz, s1_mass;
 
@@ -132,116 +142,92 @@ module tile_pipeline
     s2_mass <= s1_mass;
   end
 
-  // Add partial sums, softening with its sign cleared (stage 3)
+  // Add partial sums, softening with its sign cleared (stages 3 and 4)
   logic [15:0] sum_xy, sum_z;
 
-  tile_bf16_add u_sum_xy (.a(s2_q1), .b(s2_q2), .sum(sum_xy));
-  tile_bf16_add u_sum_z (.a(s2_q3), .b({1'b0, eps2[14:0]}), .sum(sum_z));
+  tile_bf16_add u_sum_xy (.clk(pipe_clk), .a(s2_q1), .b(s2_q2), .sum(sum_xy));
+  tile_bf16_add u_sum_z (.clk(pipe_clk), .a(s2_q3), .b({1'b0, eps2[14:0]}), .sum(sum_z));
 
-  logic [15:0] s3_sum_xy, s3_sum_z;
   logic [15:0] s3_bdx, s3_bdy, s3_bdz, s3_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s3_sum_xy <= sum_xy;
-    s3_sum_z <= sum_z;
     s3_bdx <= s2_bdx;
     s3_bdy <= s2_bdy;
     s3_bdz <= s2_bdz;
     s3_mass <= s2_mass;
   end
 
-  // Add up r2 (stage 4)
-  logic [15:0] r2;
-
-  tile_bf16_add u_sum_r2 (.a(s3_sum_xy), .b(s3_sum_z), .sum(r2));
-
-  logic [15:0] s4_r2;
+  logic [15:0] s4_sum_xy, s4_sum_z;
   logic [15:0] s4_bdx, s4_bdy, s4_bdz, s4_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s4_r2 <= r2;
+    s4_sum_xy <= sum_xy;
+    s4_sum_z <= sum_z;
     s4_bdx <= s3_bdx;
     s4_bdy <= s3_bdy;
     s4_bdz <= s3_bdz;
     s4_mass <= s3_mass;
   end
 
-  // Look up y0, halve r2 and flag special r2 (stage 5)
-  logic [15:0] y0, half_r2;
+  // Add up r2 (stages 5 and 6)
+  logic [15:0] r2;
 
-  tile_rsqrt_seed u_seed (.r2(s4_r2), .seed(y0));
-  tile_bf16_mul u_half (.a(s4_r2), .b(16'h3F00), .product(half_r2));
+  tile_bf16_add u_sum_r2 (.clk(pipe_clk), .a(s4_sum_xy), .b(s4_sum_z), .sum(r2));
 
-  logic [15:0] s5_y0, s5_half;
-  logic        s5_zero, s5_inf, s5_nan;
   logic [15:0] s5_bdx, s5_bdy, s5_bdz, s5_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s5_y0 <= y0;
-    s5_half <= half_r2;
-    s5_zero <= (s4_r2[14:7] == 8'h00);
-    s5_inf <= (s4_r2[14:7] == 8'hFF) && (s4_r2[6:0] == 7'h00);
-    s5_nan <= (s4_r2[14:7] == 8'hFF) && (s4_r2[6:0] != 7'h00);
     s5_bdx <= s4_bdx;
     s5_bdy <= s4_bdy;
     s5_bdz <= s4_bdz;
     s5_mass <= s4_mass;
   end
 
-  // Square y0 (stage 6)
-  logic [15:0] g;
-
-  tile_bf16_mul u_g (.a(s5_y0), .b(s5_y0), .product(g));
-
-  logic [15:0] s6_g, s6_half, s6_y0;
-  logic        s6_zero, s6_inf, s6_nan;
+  logic [15:0] s6_r2;
   logic [15:0] s6_bdx, s6_bdy, s6_bdz, s6_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s6_g <= g;
-    s6_half <= s5_half;
-    s6_y0 <= s5_y0;
-    s6_zero <= s5_zero;
-    s6_inf <= s5_inf;
-    s6_nan <= s5_nan;
+    s6_r2 <= r2;
     s6_bdx <= s5_bdx;
     s6_bdy <= s5_bdy;
     s6_bdz <= s5_bdz;
     s6_mass <= s5_mass;
   end
 
-  // Multiply t = h * g (stage 7)
-  logic [15:0] t;
+  // Look up y0, halve r2 and flag special r2 (stage 7)
+  logic [15:0] y0, half_r2;
 
-  tile_bf16_mul u_t (.a(s6_half), .b(s6_g), .product(t));
+  tile_rsqrt_seed u_seed (.r2(s6_r2), .seed(y0));
+  tile_bf16_mul u_half (.a(s6_r2), .b(16'h3F00), .product(half_r2));
 
-  logic [15:0] s7_t, s7_y0;
+  logic [15:0] s7_y0, s7_half;
   logic        s7_zero, s7_inf, s7_nan;
   logic [15:0] s7_bdx, s7_bdy, s7_bdz, s7_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s7_t <= t;
-    s7_y0 <= s6_y0;
-    s7_zero <= s6_zero;
-    s7_inf <= s6_inf;
-    s7_nan <= s6_nan;
+    s7_y0 <= y0;
+    s7_half <= half_r2;
+    s7_zero <= (s6_r2[14:7] == 8'h00);
+    s7_inf <= (s6_r2[14:7] == 8'hFF) && (s6_r2[6:0] == 7'h00);
+    s7_nan <= (s6_r2[14:7] == 8'hFF) && (s6_r2[6:0] != 7'h00);
     s7_bdx <= s6_bdx;
     s7_bdy <= s6_bdy;
     s7_bdz <= s6_bdz;
     s7_mass <= s6_mass;
   end
 
-  // Subtract u = 1.5 - t (stage 8)
-  logic [15:0] u;
+  // Square y0 (stage 8)
+  logic [15:0] g;
 
-  tile_bf16_add u_u (.a(16'h3FC0), .b({!s7_t[15], s7_t[14:0]}), .sum(u));
+  tile_bf16_mul u_g (.a(s7_y0), .b(s7_y0), .product(g));
 
-  logic [15:0] s8_u, s8_y0;
+  logic [15:0] s8_g, s8_half, s8_y0;
   logic        s8_zero, s8_inf, s8_nan;
   logic [15:0] s8_bdx, s8_bdy, s8_bdz, s8_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s8_u <= u;
+    s8_g <= g;
+    s8_half <= s7_half;
     s8_y0 <= s7_y0;
     s8_zero <= s7_zero;
     s8_inf <= s7_inf;
@@ -252,100 +238,152 @@ module tile_pipeline
     s8_mass <= s7_mass;
   end
 
-  // Refine y1 = y0 * u, forced for an infinite or NaN r2 (stage 9)
-  logic [15:0] y1_product, y1;
+  // Multiply t = h * g (stage 9)
+  logic [15:0] t;
 
-  tile_bf16_mul u_y1 (.a(s8_y0), .b(s8_u), .product(y1_product));
+  tile_bf16_mul u_t (.a(s8_half), .b(s8_g), .product(t));
 
-  assign y1 = s8_nan ? 16'h7FC0 : s8_inf ? 16'h0000 : y1_product;
-
-  logic [15:0] s9_y1;
-  logic        s9_zero;
+  logic [15:0] s9_t, s9_y0;
+  logic        s9_zero, s9_inf, s9_nan;
   logic [15:0] s9_bdx, s9_bdy, s9_bdz, s9_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s9_y1 <= y1;
+    s9_t <= t;
+    s9_y0 <= s8_y0;
     s9_zero <= s8_zero;
+    s9_inf <= s8_inf;
+    s9_nan <= s8_nan;
     s9_bdx <= s8_bdx;
     s9_bdy <= s8_bdy;
     s9_bdz <= s8_bdz;
     s9_mass <= s8_mass;
   end
 
-  // Square y1 and form the potential (stage 10)
-  logic [15:0] y2, potential;
+  // Subtract u = 1.5 - t (stages 10 and 11)
+  logic [15:0] u;
 
-  tile_bf16_mul u_y2 (.a(s9_y1), .b(s9_y1), .product(y2));
-  tile_bf16_mul u_potential (.a(s9_mass), .b(s9_y1), .product(potential));
+  tile_bf16_add u_u (.clk(pipe_clk), .a(16'h3FC0), .b({!s9_t[15], s9_t[14:0]}), .sum(u));
 
-  logic [15:0] s10_y2, s10_y1, s10_potential;
-  logic        s10_zero;
+  logic [15:0] s10_y0;
+  logic        s10_zero, s10_inf, s10_nan;
   logic [15:0] s10_bdx, s10_bdy, s10_bdz, s10_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s10_y2 <= y2;
-    s10_y1 <= s9_y1;
-    s10_potential <= potential;
+    s10_y0 <= s9_y0;
     s10_zero <= s9_zero;
+    s10_inf <= s9_inf;
+    s10_nan <= s9_nan;
     s10_bdx <= s9_bdx;
     s10_bdy <= s9_bdy;
     s10_bdz <= s9_bdz;
     s10_mass <= s9_mass;
   end
 
-  // Cube y1 (stage 11)
-  logic [15:0] y3;
-
-  tile_bf16_mul u_y3 (.a(s10_y2), .b(s10_y1), .product(y3));
-
-  logic [15:0] s11_y3, s11_potential;
-  logic        s11_zero;
+  logic [15:0] s11_u, s11_y0;
+  logic        s11_zero, s11_inf, s11_nan;
   logic [15:0] s11_bdx, s11_bdy, s11_bdz, s11_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s11_y3 <= y3;
-    s11_potential <= s10_potential;
+    s11_u <= u;
+    s11_y0 <= s10_y0;
     s11_zero <= s10_zero;
+    s11_inf <= s10_inf;
+    s11_nan <= s10_nan;
     s11_bdx <= s10_bdx;
     s11_bdy <= s10_bdy;
     s11_bdz <= s10_bdz;
     s11_mass <= s10_mass;
   end
 
-  // Scale by the mass (stage 12)
-  logic [15:0] scale;
+  // Refine y1 = y0 * u, forced for a special r2 (stage 12)
+  logic [15:0] y1_product, y1;
 
-  tile_bf16_mul u_scale (.a(s11_mass), .b(s11_y3), .product(scale));
+  tile_bf16_mul u_y1 (.a(s11_y0), .b(s11_u), .product(y1_product));
 
-  logic [15:0] s12_scale, s12_potential;
-  logic        s12_zero;
-  logic [15:0] s12_bdx, s12_bdy, s12_bdz;
+  assign y1 = s11_nan ? 16'h7FC0 : (s11_inf || s11_zero) ? 16'h0000 : y1_product;
+
+  // Zero the mass and the differences along with y1 for a zero r2. Every
+  // later product is then +0, so the interaction adds +0 to the forces and
+  // -0 to the potential, and no mask is needed at the accumulators.
+  logic [15:0] s12_y1;
+  logic [15:0] s12_bdx, s12_bdy, s12_bdz, s12_mass;
 
   always_ff @(posedge pipe_clk) begin
-    s12_scale <= scale;
-    s12_potential <= s11_potential;
-    s12_zero <= s11_zero;
-    s12_bdx <= s11_bdx;
-    s12_bdy <= s11_bdy;
-    s12_bdz <= s11_bdz;
+    s12_y1 <= y1;
+    s12_bdx <= s11_zero ? 16'h0000 : s11_bdx;
+    s12_bdy <= s11_zero ? 16'h0000 : s11_bdy;
+    s12_bdz <= s11_zero ? 16'h0000 : s11_bdz;
+    s12_mass <= s11_zero ? 16'h0000 : s11_mass;
   end
 
-  // Form the forces (stage 13)
-  logic [15:0] fx_product, fy_product, fz_product;
-  logic [64:0] contribution;
+  // Square y1 and form the potential (stage 13)
+  logic [15:0] y2, potential;
 
-  tile_bf16_mul u_fx (.a(s12_scale), .b(s12_bdx), .product(fx_product));
-  tile_bf16_mul u_fy (.a(s12_scale), .b(s12_bdy), .product(fy_product));
-  tile_bf16_mul u_fz (.a(s12_scale), .b(s12_bdz), .product(fz_product));
+  tile_bf16_mul u_y2 (.a(s12_y1), .b(s12_y1), .product(y2));
+  tile_bf16_mul u_potential (.a(s12_mass), .b(s12_y1), .product(potential));
 
-  assign contribution = {s12_zero, s12_potential, fz_product, fy_product, fx_product};
+  logic [15:0] s13_y2, s13_y1, s13_potential;
+  logic [15:0] s13_bdx, s13_bdy, s13_bdz, s13_mass;
+
+  always_ff @(posedge pipe_clk) begin
+    s13_y2 <= y2;
+    s13_y1 <= s12_y1;
+    s13_potential <= potential;
+    s13_bdx <= s12_bdx;
+    s13_bdy <= s12_bdy;
+    s13_bdz <= s12_bdz;
+    s13_mass <= s12_mass;
+  end
+
+  // Cube y1 (stage 14)
+  logic [15:0] y3;
+
+  tile_bf16_mul u_y3 (.a(s13_y2), .b(s13_y1), .product(y3));
+
+  logic [15:0] s14_y3, s14_potential;
+  logic [15:0] s14_bdx, s14_bdy, s14_bdz, s14_mass;
+
+  always_ff @(posedge pipe_clk) begin
+    s14_y3 <= y3;
+    s14_potential <= s13_potential;
+    s14_bdx <= s13_bdx;
+    s14_bdy <= s13_bdy;
+    s14_bdz <= s13_bdz;
+    s14_mass <= s13_mass;
+  end
+
+  // Scale by the mass (stage 15)
+  logic [15:0] scale;
+
+  tile_bf16_mul u_scale (.a(s14_mass), .b(s14_y3), .product(scale));
+
+  logic [15:0] s15_scale, s15_potential;
+  logic [15:0] s15_bdx, s15_bdy, s15_bdz;
+
+  always_ff @(posedge pipe_clk) begin
+    s15_scale <= scale;
+    s15_potential <= s14_potential;
+    s15_bdx <= s14_bdx;
+    s15_bdy <= s14_bdy;
+    s15_bdz <= s14_bdz;
+  end
+
+  // Form the forces (stage 16)
+  logic [15:0] fx, fy, fz;
+  logic [63:0] contribution;
+
+  tile_bf16_mul u_fx (.a(s15_scale), .b(s15_bdx), .product(fx));
+  tile_bf16_mul u_fy (.a(s15_scale), .b(s15_bdy), .product(fy));
+  tile_bf16_mul u_fz (.a(s15_scale), .b(s15_bdz), .product(fz));
+
+  assign contribution = {s15_potential, fz, fy, fx};
 
   // Delay to read B when PIPE_DEPTH exceeds the arithmetic stages
-  logic [64:0] padded;
+  logic [63:0] padded;
 
   generate
     if (PAD_STAGES > 0) begin : g_pad
-      logic [64:0] delay [PAD_STAGES];
+      logic [63:0] delay [PAD_STAGES];
 
       always_ff @(posedge pipe_clk) begin
         delay[0] <= contribution;
@@ -365,7 +403,6 @@ module tile_pipeline
 
   logic [127:0] acc_old;
   logic [127:0] acc_add;
-  logic         acc_zero;
 
   always_ff @(posedge pipe_clk) begin
     acc_old <= read_b_data;
@@ -373,14 +410,7 @@ module tile_pipeline
                 padded[47:32], 16'h0000,
                 padded[31:16], 16'h0000,
                 padded[15:0], 16'h0000};
-    acc_zero <= padded[64];
   end
-
-  // Add +0 for a zero r2, which makes the potential term -0. The choice is
-  // made here, after the stage register, to keep it off the product path.
-  logic [127:0] acc_term;
-
-  assign acc_term = acc_zero ? {32'h80000000, 96'h0} : acc_add;
 
   // Accumulate over three stages
   genvar field;
@@ -389,7 +419,7 @@ module tile_pipeline
       tile_fp32_add u_add (
         .clk (pipe_clk),
         .a   (acc_old[32*field +: 32]),
-        .b   (acc_term[32*field +: 32]),
+        .b   (acc_add[32*field +: 32]),
         .sum (write0_data[32*field +: 32])
       );
     end
