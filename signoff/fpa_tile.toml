@@ -36,5 +36,5 @@ workload = "test=workload"
 
 [[coverage.exclude]]
 module = "tile_bf16_add"
-text = ["a_inf ? {a[15], 8'hFF, 7'h00} :", "(exponent >= 10'sd255) ? {big_sign, 8'hFF, 7'h00} :", "(exponent <= 10'sd0) ? {big_sign, 15'h0000} :"]
+text = ["s1_inf_sign <= a_inf ? a[15] : b[15];", "(exponent >= 10'sd255) ? {s1_big_sign, 8'hFF, 7'h00} :", "(exponent <= 10'sd0) ? {s1_big_sign, 15'h0000} :"]
 reason = "every add's first operand is finite (a square, a sum of squares or 1.5), sums of non-negative finite values round at most to the largest finite value, and 1.5 - t is a multiple of 2^-7 when not zero"
