@@ -68,6 +68,7 @@ module fpa_tile
   // Step list entries through the dwell register
   logic         dwell_valid;
   logic [3:0]   dwell_slot;
+  logic [TARGETS_PER_TILE-1:0] dwell_select;
   logic [127:0] dwell_data;
 
   tile_list_chain u_list (
@@ -82,6 +83,7 @@ module fpa_tile
     .list_out_data  (list_out_data),
     .dwell_valid    (dwell_valid),
     .dwell_slot     (dwell_slot),
+    .dwell_select   (dwell_select),
     .dwell_data     (dwell_data)
   );
 
@@ -141,7 +143,7 @@ module fpa_tile
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .read_a_slot   (dwell_slot),
+    .read_a_select (dwell_select),
     .read_a_data   (read_a_data),
     .read_b_slot   (read_b_slot),
     .read_b_data   (read_b_data),

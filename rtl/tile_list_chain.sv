@@ -16,6 +16,7 @@ module tile_list_chain
 
   output logic         dwell_valid,
   output logic [3:0]   dwell_slot,
+  output logic [TARGETS_PER_TILE-1:0] dwell_select,
   output logic [127:0] dwell_data
 );
 
@@ -52,6 +53,20 @@ module tile_list_chain
       dwell_slot <= 4'd0;
     end else if (dwell_valid) begin
       dwell_slot <= dwell_slot + 4'd1;
+    end
+  end
+
+  // Keep the slot also as a one-hot select, so that read A needs no decoder
+  // between the counter and its 96 multiplexers.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dwell_select <= '0;
+    end else if (accept) begin
+      dwell_select <= TARGETS_PER_TILE'(1);
+    end else if (dwell_end) begin
+      dwell_select <= '0;
+    end else if (dwell_valid) begin
+      dwell_select <= dwell_select << 1;
     end
   end
 

@@ -6,7 +6,7 @@ module tile_regfile
   input  logic         reset,
   input  logic         scan_en,
 
-  input  logic [3:0]   read_a_slot,
+  input  logic [TARGETS_PER_TILE-1:0] read_a_select,
   output logic [95:0]  read_a_data,
 
   input  logic [3:0]   read_b_slot,
@@ -82,7 +82,7 @@ module tile_regfile
     read_b_data = '0;
     read_c_data = '0;
     for (int index = 0; index < T; index++) begin
-      read_a_data = read_a_data | (position[index] & {96{read_a_slot == 4'(index)}});
+      read_a_data = read_a_data | (position[index] & {96{read_a_select[index]}});
       read_b_data = read_b_data | (accumulator[index] & {128{read_b_slot == 4'(index)}});
       read_c_data = read_c_data | (accumulator[index] & {128{read_c_slot == 4'(index)}});
     end
