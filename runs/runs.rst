@@ -42,3 +42,14 @@ sources the run used.
      - not routed
      - 5,095
      - :doc:`tile_t8_first_synthesis`
+   * - t6-route
+     - tile, T = 6, P = 13
+     - 4208d24
+     - GDS, sign-off run
+     - -59.9
+     - -1,272
+     - -2.0 (FF)
+     - 0
+     - 0
+     - 5,095 placed
+     - :doc:`tile_t6_first_route`

@@ -32,7 +32,7 @@ stage = "layout"
 reason = "the top's own scan flip-flops are swapped in and stitched after placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=9"
 
 [[coverage.exclude]]
 module = "tile_bf16_add"

@@ -219,3 +219,31 @@ proc report_clock_tree {file corners} {
     report_clock_skew -hold -scenes $corner -digits 1 >> $file
   }
 }
+
+# Put a buffer between each matching output port and the net that drives it,
+# placed at the port's edge of the core.
+proc buffer_output_ports {pattern master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set inner [$bterm getNet]
+    set buffer [odb::dbInst_create $block $master [regsub -all {[\[\]]} [$bterm getName] _]buffer]
+    set outer [odb::dbNet_create $block [regsub -all {[\[\]]} [$bterm getName] _]net]
+    $bterm disconnect
+    $bterm connect $outer
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}

@@ -20,22 +20,29 @@ set_routing_layers -signal $tile_min_routing_layer-$tile_max_routing_layer -cloc
 set_asap7_wire_rc
 set_wire_rc -clock -layer M5
 
+# Buffer the scan outputs
+# The stitched chains end on inverters that also drive logic, and every output
+# port needs a buffer of its own.
+puts "scan: [buffer_output_ports scan_out* BUFx2_ASAP7_75t_L] scan outputs buffered"
+detailed_placement
+
 # Build the tree
-# SLVT buffers are used because an LVT tree of the same shape reached 260 to
-# 280 ps of insertion at SS, over the 250 ps budget. They add under 1% to the
-# SLVT count.
+# SLVT buffers are used because an LVT tree of the same shape reached 295 to
+# 305 ps of insertion at SS, over the 250 ps budget. They add under 1% to the
+# SLVT count. Clusters of 60 sinks saved a level but gave 94 ps of clock slew
+# at TT (limit 60) on the widest leaves, so leaves stay at 30 sinks within 20 um.
 set clock_buffer BUFx12_ASAP7_75t_SL
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size 60 -sink_clustering_max_diameter 40
+  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 20
 set_propagated_clock [all_clocks]
 
 # Flatten the gate tree
-# The 17 clock gates sit within a few microns of each other, yet the builder
+# The clock gates sit within a few microns of each other, yet the builder
 # gives them an H-tree of three levels. Its branch buffers are spliced out and
 # its delay buffers kept, so the gates hang on the root buffer and stay balanced
-# against each other. The free branch then gives up the same delay. This takes
-# about 38 ps off the insertion at SS.
+# against each other. The free branch then gives up the same delay. This took
+# 38 ps off the mean insertion at SS.
 puts "clock tree: [flatten_gate_tree clk] gate tree buffers spliced out"
 puts "clock tree: [balance_free_branch clk SS 12.0] delay buffers taken off the free branch"
 report_clock_tree $build/reports/4_cts_tree_built.rpt $corners
@@ -46,11 +53,12 @@ read_sdc $::env(DESIGN_SDC)
 
 # Repair setup and hold at both corners
 # The hold margin covers the block's hold being read 4 to 6 ps worse in flat
-# timing at the top than alone.
+# timing at the top than alone, and the growth of leaf wires in routing, which
+# took 12 ps off a scan path at FF.
 estimate_parasitics -placement
 report_corner_slack $build/reports/4_cts_pre_repair.rpt $corners
 set hold_before [count_insts hold*]
-repair_timing -setup -hold -setup_margin 5 -hold_margin 10 -verbose
+repair_timing -setup -hold -setup_margin 5 -hold_margin 15 -verbose
 puts "repair: [expr {[count_insts hold*] - $hold_before}] hold buffers inserted"
 
 # Legalize

@@ -9,15 +9,22 @@ read_db $build/5_1_grt.odb
 
 # Fill the rows
 # Decap and filler cells go in before detailed routing, so that the router sees
-# their rails. Decaps added after routing can break spacing to the wires.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# their rails. Decaps added after routing can break spacing to the wires. Each
+# flavour needs its own fillers, so that the implant stays continuous.
+set fillers {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies
 
 # Route
-detailed_route -bottom_routing_layer $tile_min_routing_layer -top_routing_layer $tile_max_routing_layer \
+set_routing_layers -signal $tile_min_routing_layer-$tile_max_routing_layer
+detailed_route \
   -output_drc $build/reports/5_2_drt_violations.rpt -output_maze $build/reports/5_2_drt_maze.log \
   -droute_end_iter 64 -verbose 1
 

@@ -23,17 +23,19 @@ tile-views: $(TILE_VIEWS)/fpa_tile.lef
 # Stream the layout
 # KLayout finds the LEF files of the .lyt relative to the DEF's folder, and a
 # wrong path only warns and drops every via. The technology file is therefore
-# written beside the DEF, and the log is searched for that warning.
+# written beside the DEF, and the log is searched for that warning. The .lyt's
+# own layer map is used (no map file), so pin shapes go to datatype 251 beside
+# the drawn metal on 0, where the LVS trace counts them as metal.
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb
 	@echo "flow: tile GDS"
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(TILE_BUILD)/6_final.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(TILE_BUILD)
 	$(KLAYOUT) -zz -rd design_name=fpa_tile -rd in_def=$(TILE_BUILD)/6_final.def \
 	  -rd in_files="$(ASAP7_GDS)" -rd seal_file="" -rd layer_map="" \
-	  -rd tech_file=$(TILE_BUILD)/6_final.lyt -rd out_file=$@.part \
+	  -rd tech_file=$(TILE_BUILD)/6_final.lyt -rd out_file=$(TILE_BUILD)/6_final.part.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
 	@if grep -i "warning.*lef\|not found\|ERROR" $(TILE_BUILD)/logs/6_gds.log; then echo "flow: streaming left shapes out"; exit 1; fi
-	mv $@.part $@
+	mv $(TILE_BUILD)/6_final.part.gds $@
 
 # Views
 # Each Liberty view is written in a session with only its own corner loaded.

@@ -6,7 +6,7 @@ source flow/top/queries.tcl
 set build $::env(DESIGN_BUILD)
 
 read_top_liberty
-read_db $build/2_2_pdn.odb
+read_db $build/2_3_pdn.odb
 read_sdc $::env(DESIGN_SDC)
 set_asap7_wire_rc
 set_asap7_dont_use

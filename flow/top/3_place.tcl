@@ -8,7 +8,7 @@ source flow/top/reports.tcl
 set build $::env(DESIGN_BUILD)
 
 read_top_liberty
-read_db $build/3_2_resize.odb
+read_db $build/3_3_resize.odb
 read_sdc $::env(DESIGN_SDC)
 set_asap7_wire_rc
 set_routing_layers -signal $top_min_routing_layer-$top_max_routing_layer \

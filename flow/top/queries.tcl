@@ -11,6 +11,53 @@ proc read_top_liberty {} {
   read_liberty $top_sram_lib
 }
 
+# Read the cells, tiles and SRAMs at one or more corners
+# The SRAM has a typical view only, which serves every corner.
+proc read_top_corners {corners} {
+  global top_sram_lib
+  read_asap7_liberty $corners
+  foreach corner $corners {
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$options [tile_liberty $corner]
+    read_liberty {*}$options $top_sram_lib
+  }
+}
+
+# Return the tile's Liberty for one corner
+# A view written before the tile's clock tree has an ideal clock inside, so its arcs carry no
+# insertion, while its clock pin carries the unbuffered net (several ns and every clock pin's
+# load). Such a view is copied with no insertion and the clock pin load of the built tree, so
+# the top balances to what the arcs assume.
+proc tile_liberty {corner} {
+  global top_tile_unbuilt_insertion top_tile_clock_pin_load
+  set path $::env(TILE_[dict get {SS SLOW TT TYPICAL FF FAST} $corner]_LIB)
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp -indices {pin\("clk"\) \{.*?\n    pin\(} $text clock_pin]} {
+    error "tile view $path has no clock pin"
+  }
+  set clock_text [string range $text {*}$clock_pin]
+  if {![regexp {max_clock_tree_path;[^\}]*values\("([0-9.]+)"} $clock_text -> insertion]} {
+    error "tile view $path gives no insertion delay"
+  }
+  if {$insertion <= $top_tile_unbuilt_insertion} {
+    return $path
+  }
+
+  foreach kind {min max} {
+    set pattern [format {(%s_clock_tree_path;[^\}]*values\(")[^"]*("\);[^\}]*\}[^\}]*values\(")[^"]*} $kind]
+    regsub $pattern $clock_text {\10.0\20.0} clock_text
+  }
+  regsub {capacitance : [0-9.]+;} $clock_text "capacitance : $top_tile_clock_pin_load;" clock_text
+  set copy [file join $::env(DESIGN_BUILD) tile_views [file tail $path]]
+  file mkdir [file dirname $copy]
+  set channel [open $copy w]
+  puts -nonewline $channel [string replace $text {*}$clock_pin $clock_text]
+  close $channel
+  return $copy
+}
+
 # Return the instances of one master, sorted by name
 proc instances_of {master_name} {
   set found {}
@@ -122,4 +169,89 @@ proc place_block_pins {} {
 
 proc edge_range {edge low high} {
   format "%s:%.3f-%.3f" $edge [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]
+}
+
+# Return the clock port that reaches a flip-flop, through buffers and clock gates
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Return the feed points of one supply net, as {layer x y} in um on its M9 straps
+# The first rail's bumps start at the pattern's corner and the second's one offset away.
+proc bump_sources {net_name index} {
+  global top_bump_pitch top_bump_offset top_bump_pad top_bump_spread
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [ord::dbu_to_microns [$die dx]]
+  set height [ord::dbu_to_microns [$die dy]]
+  set step $top_bump_offset
+  set start_x [expr {($width - $step * floor(($width - $top_bump_pad) / $step)) / 2 + $index * $step}]
+  set start_y [expr {($height - $step * floor(($height - $top_bump_pad) / $step)) / 2 + $index * $step}]
+
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+      }
+    }
+  }
+
+  set points {}
+  for {set x $start_x} {$x + $top_bump_pad / 2 <= $width} {set x [expr {$x + $top_bump_pitch}]} {
+    for {set y $start_y} {$y + $top_bump_pad / 2 <= $height} {set y [expr {$y + $top_bump_pitch}]} {
+      set found 0
+      foreach strap $straps {
+        lassign $strap x1 y1 x2 y2
+        if {$x2 < $x - $top_bump_pad / 2 || $x1 > $x + $top_bump_pad / 2 || $y < $y1 || $y > $y2} {
+          continue
+        }
+        foreach offset [list -$top_bump_spread 0 $top_bump_spread] {
+          set along [expr {min(max($y + $offset, $y1), $y2)}]
+          lappend points [list M9 [format %.3f [expr {($x1 + $x2) / 2}]] [format %.3f $along]]
+        }
+        incr found
+      }
+      if {!$found} {
+        error [format "bump at (%.1f, %.1f) covers no M9 strap of %s" $x $y $net_name]
+      }
+    }
+  }
+  return $points
+}
+
+# Write the feed points of both rails for the sign-off configuration
+proc write_bump_sources {file} {
+  set channel [open $file w]
+  puts $channel "# Bump feed points of fpa_top, for the \[power\] table of its sign-off configuration"
+  puts $channel "\[power\]"
+  foreach net {VDD VSS} index {0 1} {
+    set points [bump_sources $net $index]
+    puts $channel "sources.$net = \["
+    foreach point $points {
+      puts $channel [format {  ["%s", %s, %s],} {*}$point]
+    }
+    puts $channel "\]"
+    puts "bumps: $net fed at [llength $points] points on M9"
+  }
+  close $channel
 }

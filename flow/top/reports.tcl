@@ -106,3 +106,116 @@ proc draw_top_picture {file} {
   gui::fit
   save_image -width 1000 $file
 }
+
+# Return the tile's own insertion at one corner, midway between its least and greatest, in ps
+proc tile_insertion {corner} {
+  set channel [open [tile_liberty $corner]]
+  set text [read $channel]
+  close $channel
+  regexp {pin\("clk"\) \{.*?\n    pin\(} $text clock_text
+  set values {}
+  foreach kind {min max} {
+    regexp [format {%s_clock_tree_path;[^\}]*values\("([0-9.]+)"} $kind] $clock_text -> value
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+# Report the clock arrival at the tile pins, the SRAM pins and the top's own registers
+# The registers are due at the tile pins' mean arrival plus the tile's own insertion, where
+# the tile's registers are clocked.
+proc report_top_clock_tree {file corners} {
+  set latencies [::clock_arrival::latencies]
+  set channel [open $file w]
+  foreach clock {clk reg_clk} {
+    foreach corner $corners {
+      set groups [dict create tiles {} srams {} registers {}]
+      dict for {pin times} [dict get $latencies $clock] {
+        if {![dict exists $times $corner]} {
+          continue
+        }
+        switch [[[$pin instance] cell] name] {
+          fpa_tile {
+            set group tiles
+            puts $channel [format "%s %s tile %s %.1f" $clock $corner [sta::get_full_name [$pin instance]] \
+              [expr {1e12 * [dict get $times $corner]}]]
+          }
+          fakeram_256x128 { set group srams }
+          default { set group registers }
+        }
+        dict lappend groups $group [expr {1e12 * [dict get $times $corner]}]
+      }
+      set means {}
+      dict for {group arrivals} $groups {
+        if {![llength $arrivals]} {
+          continue
+        }
+        set least [tcl::mathfunc::min {*}$arrivals]
+        set most [tcl::mathfunc::max {*}$arrivals]
+        dict set means $group [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set line [format "%s %s %s %d insertion_min %.1f insertion_mean %.1f insertion_max %.1f spread %.1f" \
+          $clock $corner $group [llength $arrivals] $least [dict get $means $group] $most [expr {$most - $least}]]
+        puts $channel $line
+        puts "clock tree: $line"
+      }
+      if {[dict exists $means tiles]} {
+        set due [expr {[dict get $means tiles] + [tile_insertion $corner]}]
+        set line [format "%s %s tile_registers_due %.1f registers_off %.1f" \
+          $clock $corner $due [expr {[dict get $means registers] - $due}]]
+        puts $channel $line
+        puts "clock tree: $line"
+      }
+    }
+  }
+  close $channel
+  foreach corner $corners {
+    report_clock_skew -setup -scenes $corner -digits 1 >> $file
+    report_clock_skew -hold -scenes $corner -digits 1 >> $file
+  }
+}
+
+# Return the channels between the tiles as boxes in database units
+proc tile_channels {} {
+  set tiles [instances_of fpa_tile]
+  set boxes {}
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    foreach other $tiles {
+      set next [$other getBBox]
+      if {[$next yMin] == [$box yMin] && [$next xMin] > [$box xMax]
+          && [$next xMin] - [$box xMax] < [$box getDX]} {
+        lappend boxes [list [$box xMax] [$box yMin] [$next xMin] [$box yMax]]
+      }
+    }
+  }
+  set left [tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] xMin}]]
+  set right [tcl::mathfunc::max {*}[lmap tile $tiles {[$tile getBBox] xMax}]]
+  set bottoms [lsort -integer -unique [lmap tile $tiles {[$tile getBBox] yMin}]]
+  set tops [lsort -integer -unique [lmap tile $tiles {[$tile getBBox] yMax}]]
+  foreach top [lrange $tops 0 end-1] bottom [lrange $bottoms 1 end] {
+    lappend boxes [list $left $top $right $bottom]
+  }
+  return $boxes
+}
+
+# Count the cells whose name matches a pattern and whose centre lies in a channel
+proc count_in_channels {pattern} {
+  set channels [tile_channels]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach channel $channels {
+      lassign $channel x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}

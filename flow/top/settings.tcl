@@ -27,4 +27,59 @@ set top_min_clock_layer M4
 set top_supply_pin_layer M9
 
 # Placement
+# The tiles' input pins carry no slew limit, so long nets to them are split by length.
 set top_place_density 0.60
+set top_max_wire_length 120
+
+# Scan
+# The top's own chains, one for each clock domain
+set top_scan_chains {clk 24 reg_clk 25}
+set top_scan_band 10.8
+set top_sync_first_stage *sync.stage1*
+
+# Tile views
+# A tile view with more insertion than this was written before the tile's clock tree. The
+# clock pin load of the tile's built tree is its root net (two BUFx12 inputs and wire).
+set top_tile_unbuilt_insertion 1000.0
+set top_tile_clock_pin_load 15.1
+
+# Clock tree
+# The tile tree is built by hand, and the builder makes only the register trees. The tile
+# tree is SLVT because an LVT tree of the same shape reached about 290 ps at the tile pins
+# at SS, over the 250 ps budget. The root, the centre and the pair buffers drive the long
+# wires and the tile pins, so they are the largest size. A chain of delay cells sets each
+# register tree at the tile registers' arrival.
+set top_clock_buffer BUFx12_ASAP7_75t_L
+set top_tile_tree_buffer BUFx12_ASAP7_75t_SL
+set top_tile_drive_buffer BUFx24_ASAP7_75t_SL
+set top_match_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set top_feed_repeaters 2
+set top_sram_gate ICGx4_ASAP7_75t_L
+set top_delay_cell BUFx2_ASAP7_75t_L
+set top_delay_limit 40
+set top_register_tolerance 10.0
+set top_setup_margin 5
+set top_hold_margin 10
+
+# Bumps
+# Each rail has a bump every 100 um in x and y, and the VSS bumps sit 50 um off the VDD
+# ones in both. The pattern is centred on the die. Each bump feeds the M9 straps of its
+# rail under its 16 um pad, at the pad's centre line and 6 um to either side.
+set top_bump_pitch 100.0
+set top_bump_offset 50.0
+set top_bump_pad 16.0
+set top_bump_spread 6.0
+
+# Power estimate
+# The tile's power is estimated on its clock tree database at TT with an input activity of
+# 0.2 until its workload gives a figure. Resistances are the kit's, in ohms a square for
+# wires and ohms a cut for vias, with M7's value on M8 and M9.
+set top_input_activity 0.2
+set top_tile_power_mw 69.4
+set top_sram_power_mw 1.5
+set top_supply_volts 0.7
+set top_layer_resistance {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+}

@@ -3,7 +3,7 @@
 source flow/top/settings.tcl
 set build $::env(DESIGN_BUILD)
 
-read_db $build/2_1_floorplan.odb
+read_db $build/2_2_scan_insert.odb
 
 # Give M8 and M9 the extraction rules' resistance
 # The platform leaves both at zero, which stops any analysis of the grid.
@@ -18,15 +18,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the standard-cell grid and the mesh
 # Rails on M1 and M2 follow the rows, with M5 and M6 straps as in the tile. M7 crosses the
-# tiles, and M8 and M9 form the mesh whose M9 straps are the block's supply pins.
+# tiles, and M8 and M9 form the mesh whose M9 straps are the block's supply pins. The mesh
+# carries the twelve tiles' current from bumps 100 um apart, so its straps have the layers'
+# greatest width (2 um) and a rail every 6.4 um, and every 16 um bump pad covers two or three
+# straps of its rail.
 define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -54,4 +57,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $build/2_2_pdn.odb
+write_db $build/2_3_pdn.odb

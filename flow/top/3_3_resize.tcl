@@ -6,7 +6,7 @@ source flow/top/queries.tcl
 set build $::env(DESIGN_BUILD)
 
 read_top_liberty
-read_db $build/3_1_global_place.odb
+read_db $build/3_2_scan_stitch.odb
 read_sdc $::env(DESIGN_SDC)
 set_asap7_wire_rc
 set_asap7_dont_use
@@ -23,6 +23,6 @@ buffer_ports -inputs -outputs
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $top_max_wire_length
 
-write_db $build/3_2_resize.odb
+write_db $build/3_3_resize.odb

@@ -1,0 +1,35 @@
+# Project checks beside sign-off
+
+PYTHON ?= python3
+CHECKS_BUILD ?= build/checks
+CHECK_TILE_DB ?= build/fpa_tile/6_final.odb
+CHECK_TOP_DB ?= build/fpa_top/6_final.odb
+CHECK_SIGNOFF ?= build/signoff
+
+.PHONY: own-checks check-scan check-flat-timing check-metrics
+
+# Scan shift simulation
+check-scan:
+	$(PYTHON) scripts/check_scan.py --tile $(CHECK_TILE_DB) --top $(CHECK_TOP_DB) --build $(CHECKS_BUILD)/scan
+
+# Flat timing on sign-off's netlists and parasitics
+check-flat-timing:
+	$(PYTHON) scripts/check_flat_timing.py \
+	  --top-netlist $(CHECK_SIGNOFF)/fpa_top/layout/final.v \
+	  --tile-netlist $(CHECK_SIGNOFF)/fpa_tile/layout/final.v \
+	  --top-spef '$(CHECK_SIGNOFF)/fpa_top/parasitics/{corner}.spef' \
+	  --tile-spef '$(CHECK_SIGNOFF)/fpa_tile/parasitics/{corner}.spef' \
+	  --build $(CHECKS_BUILD)/flat
+
+# Vt mix, utilization, register-file density and channels
+check-metrics:
+	$(PYTHON) scripts/check_metrics.py --tile $(CHECK_TILE_DB) --top $(CHECK_TOP_DB)
+
+# Run every check even after a failure, so that one run reports them all.
+own-checks:
+	@failed=""; \
+	for target in check-scan check-flat-timing check-metrics; do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: every check passed"

@@ -1,0 +1,64 @@
+# fpa_top global route
+
+source flow/common/asap7.tcl
+source flow/common/reports.tcl
+source flow/common/backend.tcl
+source flow/top/settings.tcl
+source flow/top/queries.tcl
+source flow/top/reports.tcl
+set build $::env(DESIGN_BUILD)
+set corners {SS FF}
+
+# Load both corners
+read_top_corners $corners
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(DESIGN_SDC)
+set_asap7_dont_use
+set_asap7_wire_rc
+set_wire_rc -clock -layer M5
+
+# Free the scan enable for repair
+# Shift paths then keep their hold repair. The enable is constant in functional mode and
+# changes only with the clocks stopped in shift mode, so its own setup is left out here.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# Set layers and capacity
+# Signals use M2 to M7 and the clock M4 to M7, and M8 and M9 are left to the supply mesh.
+# Over the tiles only M7 is free. M2 keeps half its tracks for pin access and M3 a third.
+set_routing_layers -signal $top_min_routing_layer-$top_max_routing_layer \
+  -clock $top_min_clock_layer-$top_max_routing_layer
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# Route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_grt_congestion.rpt -verbose
+
+# Time on the global routes
+estimate_parasitics -global_routing
+report_corner_slack $build/reports/5_1_grt_pre_repair.rpt $corners
+
+# Repair on the global routes
+set hold_before [count_insts hold*]
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $top_setup_margin -hold_margin $top_hold_margin -verbose
+puts "repair: [expr {[count_insts hold*] - $hold_before}] hold buffers inserted"
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt
+global_connect
+check_supplies
+
+# Report timing at SS and FF
+estimate_parasitics -global_routing
+report_top_clock_tree $build/reports/5_1_grt_tree.rpt $corners
+report_corner_slack $build/reports/5_1_grt_timing.rpt $corners
+report_stage_area $build/reports/5_1_grt_area.rpt
+puts "area: hold_buffers [count_insts hold*] in_channels [count_in_channels hold*]"
+
+write_db $build/5_1_grt.odb
+save_top_picture $build/reports/5_1_grt.png
