@@ -87,10 +87,16 @@ def check_outline(block, settings):
         if master.isCore():
             cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = cell_area / core_area
-    target = float(settings["tile_utilization"])
     tolerance = float(settings["tile_utilization_tolerance"])
+
+    # Hold a placed database to the plan before the tree and later repair,
+    # since the floorplan leaves room for both.
+    target = float(settings["tile_utilization"])
+    clock_buffers = sum(1 for net in block.getNets() if net.getSigType() == "CLOCK" and net.getName().startswith("clknet"))
+    if clock_buffers == 0:
+        target /= 1.0 + float(settings["tile_tree_allowance"]) + float(settings["tile_repair_allowance"])
     report("utilization", abs(utilization - target) <= tolerance,
-           f"{100 * utilization:.2f}% of {core_area:.1f} um2 (target {100 * target:.0f}% +- {100 * tolerance:.0f})")
+           f"{100 * utilization:.2f}% of {core_area:.1f} um2 (target {100 * target:.1f}% +- {100 * tolerance:.0f})")
 
 
 def check_pins(block):
