@@ -6,9 +6,11 @@ export TMPDIR ?= /tmp
 BUILD ?= build
 SIGNOFF ?= signoff
 
-.PHONY: all test model-test cases bench bench-tile bench-top mutants early signoff views clean
+.PHONY: all test model-test cases bench bench-tile bench-top signoff views
 
-all: test
+all: ci
+
+test: ci
 
 # model
 model-test:
@@ -29,6 +31,26 @@ bench: bench-tile bench-top
 include flow/flow.mk
 include flow/tile/backend.mk
 include flow/top/top.mk
+include flow/checks.mk
+
+# hand-off views
+VIEWS ?= $(BUILD)/views
+
+views: tile-final tile-views top-final top-views
+	@mkdir -p $(VIEWS)/fpa_tile $(VIEWS)/fpa_top
+	cp $(TILE_BUILD)/views/* $(VIEWS)/fpa_tile/
+	cp $(TILE_BUILD)/6_final.gds $(VIEWS)/fpa_tile/fpa_tile.gds
+	cp $(TOP_BUILD)/views/* $(VIEWS)/fpa_top/
+	cp $(TOP_BUILD)/6_final.gds $(VIEWS)/fpa_top/fpa_top.gds
+	@ls $(VIEWS)/fpa_tile $(VIEWS)/fpa_top
+
+# full rebuild and sign-off of both levels, tile first
+SIGNOFF_THREADS ?= 6
+
+signoff: views
+	$(SIGNOFF) run signoff/fpa_tile.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fpa_tile
+	$(SIGNOFF) run signoff/fpa_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fpa_top
+	$(MAKE) own-checks
 
 # continuous integration
 # The function checks and the flow run side by side: 4 + 4 + 6 threads.

@@ -26,9 +26,9 @@ def read_settings(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(\S+)", line)
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
             if match:
-                settings[match.group(1)] = match.group(2)
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -227,6 +227,66 @@ if order is not None:
         if not good:
             misplaced.append(f"{name} on {edge}")
     check(not misplaced, f"{len(misplaced)} block pins on a wrong edge or height {misplaced[:5]}")
+
+# Scan chains of the top's own flip-flops
+def through_buffers(net):
+    """The driver of a net, looking back through buffers: an instance terminal or a port."""
+    while net is not None:
+        if any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return None, [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"][0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None, None
+        inst = drivers[0].getInst()
+        if not is_buffer(inst):
+            return drivers[0], None
+        net = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()][0].getNet()
+    return None, None
+
+
+def clock_port(inst):
+    """The clock port that reaches a flip-flop, through buffers and clock gates."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(200):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if ports:
+            return ports[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        if driver.getMaster().getName().startswith("ICG"):
+            net = driver.findITerm("CLK").getNet()
+        elif is_buffer(driver) or driver.getMaster().getName().startswith("INV"):
+            net = [iterm for iterm in driver.getITerms() if iterm.isInputSignal()][0].getNet()
+        else:
+            return None
+    return None
+
+
+chains = {int(chain): clock for clock, chain in re.findall(r"(\w+)\s+(\d+)", settings["top_scan_chains"])}
+first_stage = re.compile(settings["top_sync_first_stage"].replace(".", r"\.").replace("*", ".*").replace("\\", ""))
+scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
+stitched = set()
+check(bool(scan_flops), f"{len(scan_flops)} scan flip-flops of the top's own")
+for chain, clock in sorted(chains.items()):
+    bterm = block.findBTerm(f"scan_out[{chain}]")
+    iterm, port = through_buffers(bterm.getNet() if bterm else None)
+    members = []
+    while iterm is not None and iterm.getMTerm().getName() == "QN" and len(members) <= len(scan_flops):
+        members.append(iterm.getInst())
+        iterm, port = through_buffers(iterm.getInst().findITerm("SI").getNet())
+    check(port is not None and port.getName() == f"scan_in[{chain}]",
+          f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {len(members)} flip-flops")
+    check(0 < len(members) <= 2500, f"chain {chain} has {len(members)} flip-flops (1 to 2500)")
+    wrong = [inst.getName() for inst in members if clock_port(inst) != clock]
+    check(not wrong, f"every flip-flop of chain {chain} is clocked by {clock} {wrong[:3]}")
+    check(bool(members) and not first_stage.fullmatch(members[0].getName().replace("\\", "")),
+          f"chain {chain} does not end on a synchronizer's first stage")
+    stitched.update(inst.getName() for inst in members)
+check(stitched == scan_flops, f"{len(scan_flops - stitched)} scan flip-flops on no chain of the top's own")
 
 # Routing layers
 top_layer = tech.findLayer(settings["top_max_routing_layer"])
