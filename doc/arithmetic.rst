@@ -185,6 +185,9 @@ sign bit. Three values of r2 bypass the seed and the Newton step.
    * - r2 is NaN (softening is a NaN of either sign)
      - y1 = 0x7FC0, so all four terms and all four accumulators become the canonical NaN.
 
+For r2 = +0 the pipeline forces y1 to +0 and zeroes bm, bdx, bdy and bdz in the same stage. Every later product
+is then +0, so an Inf or NaN mass of a coincident pair still gives four zero terms.
+
 The other special cases follow from the operation rules.
 
 .. list-table::

@@ -12,12 +12,13 @@ vectors.
 
 Tile bench runs are written as ``fpa_tile_tb +test=NAME`` and top bench runs
 as ``fpa_top_tb +test=NAME``. The status is "passes" when every run in the
-row passes on the current design and "planned" when a run has not been made
-yet.
+row passes on the current design, "open" when a run misses its limit and
+"planned" when a run has not been made yet. The Status column names the run or
+script that gives each figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 29 7 25 24 10
+   :widths: 5 25 7 22 20 21
 
    * - ID
      - Failing case
@@ -46,9 +47,10 @@ yet.
        entry.
      - high
      - The synchronized reset opens every clock gate of its domain.
-     - four-state run of both levels (``scripts/check_reset_x.py``),
+     - four-state run (``scripts/check_reset_x.py``),
        ``fpa_tile_tb +test=reset_mid``, ``fpa_top_tb +test=compute_reset``
-     - passes
+     - passes. ``scripts/check_reset_x.py`` on the RTL and on the
+       synthesized tile, and both bench runs.
    * - R3
      - Each accumulator bit has a single clock pin. With only the Write 0 gate,
        a target load leaves the old sums in place. With only the Write 1 gate,
@@ -108,7 +110,11 @@ yet.
        top's root to the tile clock pins.
      - clock-tree runs (``flow/tile/4_cts.tcl``, ``flow/top/4_cts.tcl``),
        skew and port paths in ``scripts/check_flat_timing.py``
-     - planned
+     - open. The P = 16 tile tree (``flow/tile/4_cts.tcl``) gives 203 to
+       246 ps inside the tile, mean 215 ps. The top tree
+       (``flow/top/4_cts.tcl``) reaches the tile pins at 261 to 264 ps
+       against 250 ps, and ``scripts/check_flat_timing.py`` measures 136 ps
+       of skew against 100 ps.
    * - R8
      - With the chain-input minimum delay set to the neighbour's
        clock-to-output alone, the tile sees +10 ps of hold slack and adds no
@@ -122,17 +128,27 @@ yet.
      - hold at FF across the hierarchy in ``scripts/check_flat_timing.py``,
        hold buffers in the channels in ``scripts/check_metrics.py`` (must be
        0)
-     - planned
+     - passes. On the first routed tile and the top after its clock tree,
+       ``scripts/check_flat_timing.py`` finds all 66 hops and row turns
+       within setup (worst 527.7 ps slack) and hold (worst 61.3 ps), and
+       ``scripts/check_metrics.py`` counts 0 hold buffers in the
+       channels.
    * - R9
      - ``SDFHx1`` at SS has 68 to 85 ps of clock-to-output and 25 to 33 ps of
        setup, and the derate on data and both clock paths takes about 65 ps.
        A stage sized to 1,016 ps misses by about 48 ps.
      - medium
-     - Stages are sized to about 940 ps of logic and wire, which gave the
-       13-stage map. The accumulate loop stays at 4 cycles.
-     - tile clock-tree run at SS with scan flip-flops, clock gates, derates
-       and uncertainty (``flow/tile/4_cts.tcl``)
-     - planned
+     - Stages are sized to about 940 ps of logic and wire. A single-stage
+       BF16 add still missed setup at SS by up to 90 ps after the clock tree
+       and global route, and the routed P = 13 tile measured -59.9 ps at
+       sign-off, so every BF16 add now takes two stages (P = 16). The
+       accumulate loop stays at 4 cycles.
+     - tile clock-tree and global-route runs at SS with scan flip-flops,
+       clock gates, derates and uncertainty (``flow/tile/4_cts.tcl``,
+       ``flow/tile/5_1_grt.tcl``), then the tile sign-off run
+     - passes at global route, sign-off to follow. The tile run at P = 16
+       places at +83.7 ps (ideal clock) and reaches +14.0 ps setup at SS
+       after global route, with hold at +25.2 ps (SS) and +14.3 ps (FF).
    * - R10
      - The SRAM Liberty gives 1.345 pJ per clock edge. An ungated macro at
        850 MHz draws 2.42 mW against the 1.5 mW counted, 9.7 mW for four
@@ -142,7 +158,7 @@ yet.
        wrapper.
      - the top's power run in sign-off with the activity of
        ``fpa_top_tb +test=workload``, and its IR run at that power
-     - planned
+     - planned. The top's power run in sign-off has not been made.
    * - C1
      - A short compute reset clears the active and held softening values. A
        group sent at once starts its LOAD before ``EPS2`` has crossed again,
@@ -176,7 +192,7 @@ yet.
        power of the sustained workload, and the top grid is sized from that
        estimate.
      - the top's IR run in sign-off, with tile currents
-     - planned
+     - planned. ``flow/top/6_ir.tcl`` has not run with tile currents.
    * - D1
      - The held softening value was made active when LOAD started, and LOAD
        waited only for the previous group's last result slot. After a full
@@ -203,9 +219,16 @@ yet.
        ``+test=config``
      - passes
 
-R9 is open. The placed tile misses setup at SS by 36.3 ps, on the BF16 add
-that forms r2, and the clock-tree run has to recover it. The sign-off crossing
-check, which also covers R5, R6 and C2, has not run yet.
+The top-level checks of R7 and R8 ran on the P = 13 tile and the top built
+around it. On the same layouts ``scripts/check_scan.py`` shifts every chain
+(4 chains of 1,053 flip-flops in the tile, and 24 joined chains of 2,106 and
+the top's own chains of 1,473 and 142). Two limits of the specification are
+still missed there. The register file reaches a peak density of 91.7% after
+the tree and repair against 80% (``scripts/check_metrics.py``), and
+``scripts/check_flat_timing.py`` finds -43.8 ps of hold at FF on the
+``east_data`` output registers. The skew of R7 comes from the top's east-link
+registers, which are clocked early against the tiles' register files. The
+sign-off crossing check, which also covers R5, R6 and C2, has not run yet.
 
 The review also checked these points and found them sound: the accumulate
 loop at T = 6 (A = 4 against a revisit every 6 cycles), 4-bit hop and slot

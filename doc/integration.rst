@@ -11,8 +11,9 @@ names, widths, budgets and protocols are in the Interface section.
 Hand-off views
 ==============
 
-``make views`` builds the views of both levels and writes them to
-``build/views/fpa_top/`` and ``build/views/fpa_tile/``.
+``make views`` builds both levels to their final layout and views. It then
+copies ``build/fpa_tile/views`` and ``build/fpa_top/views``, each with its
+level's GDS, into ``build/views/fpa_tile`` and ``build/views/fpa_top``.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +24,8 @@ Hand-off views
      - Notes
    * - GDS
      - ``fpa_top.gds``
-     - contains the tile layouts. The SRAMs are the PDK's ``fakeram``
-       placeholders.
+     - contains the tile layouts. The SRAMs are empty cells, because the
+       PDK's ``fakeram_256x128`` has no layout.
    * - LEF
      - ``fpa_top.lef``
      - abstract with pins, routing obstructions to M7 and supply pins on M9
@@ -39,8 +40,9 @@ Hand-off views
      - ``fpa_top.spef``
      - parasitics of the top's own nets, the tiles in ``fpa_tile.spef``
    * - SDC
-     - ``fpa_top.func.sdc``, ``fpa_top.shift.sdc``
-     - one file per mode
+     - ``fpa_top.sdc``
+     - functional mode. The ``shift`` mode constraints stay with the sources
+       (``constraints/fpa_top.shift.sdc``).
 
 Timing is signed off at SS and FF. Use the TT model for power estimates only.
 Figures that rest on the ``fakeram`` abstract, such as the SRAM power, are
@@ -125,11 +127,11 @@ comes from the sustained workload.
 Clocks
 ======
 
-``clk`` (850 MHz) enters at the north edge. Its insertion delay at SS is at
-most 250 ps from the pin to the tile clock pins and at most 250 ps inside a
+``clk`` (850 MHz) enters at the north edge. Its insertion delay at SS is
+budgeted at 250 ps from the pin to the tile clock pins and 250 ps inside a
 tile, 500 ps in all. The array's own registers are balanced to the tile
-registers, and the skew in the compute domain stays within 100 ps across the
-hierarchy. The link budgets count from the mean clock arrival at the port
+registers, and the skew in the compute domain is budgeted at 100 ps across
+the hierarchy. The link budgets count from the mean clock arrival at the port
 registers. Balance the chip's clock tree so that the neighbours' registers
 see the same arrival as the array's port registers, using the clock latency
 in the Liberty models.
@@ -140,6 +142,6 @@ register block.
 Sign-off status
 ===============
 
-The README gives the sign-off status of each level, with every target that is
-not yet met and its best figure. Check it before you use a view for chip
-sign-off.
+The Status column of the Design review gives every target that is not yet
+met, with its best figure and the run that measured it. Check it before you
+use a view for chip sign-off.

@@ -32,7 +32,7 @@ Levels, clocks and modes
      - Value
    * - Tile, hard macro placed 12 times
      - ``fpa_tile``
-     - 37,684 cells after synthesis at T = 6
+     - 33,406 cells after synthesis at T = 6
    * - Top level
      - ``fpa_top``
      - about 6,000 cells of its own after synthesis, 12 tiles, 4
@@ -76,13 +76,13 @@ document follows from them.
      - 72
      - largest group, 12T
    * - ``PIPE_DEPTH`` (P)
-     - 13
+     - 16
      - cycles from read A to read B of one interaction
    * - ``ACC_LATENCY`` (A)
      - 4
      - cycles from read B until the sum can be read again
    * - ``TILE_DRAIN`` (D)
-     - 15
+     - 18
      - drain rule, P + 2
    * - ``BANK_RECORDS``
      - 512
@@ -96,7 +96,7 @@ document follows from them.
 
 T is 6 because of the tile's size. The first synthesis at T = 8 gave 39,853
 cells against the 27,000 planned, and each target slot adds about 900 cells.
-The low end of the accepted range therefore comes nearest the plan. The
+The low end of the accepted range therefore comes nearest the plan, and the
 throughput does not depend on T.
 
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V,
@@ -154,7 +154,8 @@ and nothing reads it while that bit is low.
      - the chain input registers, valid bits included, which the tile ignores
        as described under Chains. The ``cfg_eps2`` and ``rst_n`` pin
        registers. The chain output data fields, the dwell data and last flag,
-       the pipeline data and slot registers, and the FP32 adder stages.
+       and the pipeline data and slot registers, including the registers
+       inside the BF16 and FP32 adders.
    * - Top
      - the west pin data, the skid buffer contents, the SRAM addresses and
        write data, the SRAM read data and its select, ``east_data``, the
@@ -327,6 +328,10 @@ entry. The accumulator gate opens on Write 0 or Write 1 to the entry, and a
 file instances are kept in their own placement region at a peak density of at
 most 80%.
 
+Read A is driven by a one-hot slot select that the list chain keeps beside
+its slot counter, so no decoder sits between the counter and the 96 read
+multiplexers.
+
 Two assertions in the RTL, disabled in reset, guard the file. Write 0 and
 Write 1 never address one entry in the same cycle. Read B never reads an entry
 whose write-back is still pending.
@@ -336,9 +341,10 @@ Pipeline
 
 The interaction of dwell cycle k (list entry j, slot k) reads A in cycle c,
 reads B in cycle c + P and writes back through Write 0 at the edge that ends
-cycle c + P + 3. Each stage holds at most one BF16 multiply or add, one 32-bit
-subtract or one conversion, each with its rounding. The steps and their
-rounding are in the Arithmetic section.
+cycle c + P + 3. Each stage holds at most one BF16 multiply, one half of a
+BF16 add, a 32-bit subtract or a conversion. A BF16 add aligns and adds in
+its first stage and normalizes, rounds and handles special values in its
+second. The steps and their rounding are in the Arithmetic section.
 
 .. list-table::
    :header-rows: 1
@@ -347,40 +353,44 @@ rounding are in the Arithmetic section.
    * - Cycle
      - Work
    * - c
-     - read A, 32-bit subtracts, mass from FP32 to BF16
+     - read A, 32-bit subtracts both ways and magnitude select, mass from
+       FP32 to BF16
    * - c + 1
      - differences from int32 to BF16
    * - c + 2
      - squares q1, q2, q3
-   * - c + 3
+   * - c + 3, c + 4
      - a = q1 + q2 and b = q3 + e, with the softening value e from the pin
-       register
-   * - c + 4
+       register in c + 3
+   * - c + 5, c + 6
      - r2 = a + b
-   * - c + 5
-     - seed y0, h = r2 x 0.5, flags for a zero, infinite or NaN r2
-   * - c + 6
-     - g = y0 x y0
    * - c + 7
-     - t = h x g
+     - seed y0, h = r2 x 0.5, flags for a zero, infinite or NaN r2
    * - c + 8
-     - u = 1.5 - t
+     - g = y0 x y0
    * - c + 9
-     - y1 = y0 x u, forced to +0 for an infinite r2 and to NaN for a NaN r2
-   * - c + 10
-     - y2 = y1 x y1 and p = bm x y1
-   * - c + 11
-     - y3 = y2 x y1
+     - t = h x g
+   * - c + 10, c + 11
+     - u = 1.5 - t
    * - c + 12
+     - y1 = y0 x u, forced to +0 for a zero or infinite r2 and to NaN for a
+       NaN r2. A zero r2 also zeroes bm, bdx, bdy and bdz.
+   * - c + 13
+     - y2 = y1 x y1 and p = bm x y1
+   * - c + 14
+     - y3 = y2 x y1
+   * - c + 15
      - s = bm x y3
-   * - c + 13 (c + P)
+   * - c + 16 (c + P)
      - fx, fy, fz and read B
-   * - c + 14 to c + 16
-     - the three FP32 add stages, Write 0 at the end of c + 16
+   * - c + 17 to c + 19
+     - the three FP32 add stages, Write 0 at the end of c + 19
 
 Stage c + 3 takes the softening value from the tile's pin register, so an
 interaction that reads A in cycle c uses the value on ``cfg_eps2`` in cycle
-c + 2.
+c + 2. Zeroing the mass and the differences together with y1 makes every
+later product of a zero r2 equal to +0. The interaction then adds +0 to the
+forces and -0 to the potential, and the accumulators need no mask.
 
 Slot k is revisited by the next list entry T cycles later, with read B in
 cycle c + T + P. Its write-back is visible from cycle c + P + 4, so the
@@ -416,7 +426,7 @@ the pin registers run on the free clock.
      - one, or copies with the same enable
      - reset, a dwell cycle, or a hold counter that is not zero
 
-The hold counter is reloaded with P + 4 = 17 on every dwell cycle and counts
+The hold counter is reloaded with P + 4 = 20 on every dwell cycle and counts
 down to zero. The last write-back of a dwell cycle c happens at the edge that
 ends cycle c + P + 3, one cycle inside the window, so no interaction is frozen
 in the pipeline when the gate closes.
@@ -501,12 +511,13 @@ takes each group through four phases.
 When no group has run since the compute reset, the conditions on the previous
 group hold at once.
 
-The drain is timed so that the first result slot reaches tile 0 in cycle
-I + T + 2 + D = I + 23 when a credit is free, and later when none is. The
-drain rule then holds in every tile, not only in tile 0. Tile k shows the last entry on ``list_out`` in cycle
-I + (k + 1)(T + 2). Its first result slot is issued no earlier than kT cycles
-after the first slot and needs 2k cycles to reach it. Both sides of the drain
-rule grow by k(T + 2), so the rule holds in tile k when it holds in tile 0.
+The drain is timed so that the first result slot reaches tile 0 in cycle I + T
++ 2 + D = I + 26 when a credit is free, and later when none is. The drain rule
+then holds in every tile, not only in tile 0. Tile k shows the last entry on
+``list_out`` in cycle I + (k + 1)(T + 2). Its first result slot is issued no
+earlier than kT cycles after the first slot and needs 2k cycles to reach it.
+Both sides of the drain rule grow by k(T + 2), so the rule holds in tile k
+when it holds in tile 0.
 
 The next group cannot disturb the current one. Target and result chains both
 take two cycles per tile, so a target issued after the last result slot never
@@ -521,26 +532,26 @@ The held softening value becomes active when a group's LOAD starts, and the
 tiles of the previous group must have finished with the old value by then.
 SETTLE covers the slowest case, the previous group's last entry in tile 11:
 
-   SETTLE = TILES(T + 2) + T + P + 4 = 119 cycles
+   SETTLE = TILES(T + 2) + T + P + 4 = 122 cycles
 
 The count starts with the decision of the previous group's last entry, three
 cycles before it is issued in cycle I. The new value therefore reaches
-``cfg_eps2`` no earlier than cycle I + SETTLE - 1. The last interaction of
-that entry in tile 11 reads A in cycle I + 11(T + 2) + T + 1 and uses
-``cfg_eps2`` of cycle I + 12(T + 2) + 1 = I + 97, well before the change. The
-next group's first interaction reads A in tile 0 at least N + 5 cycles after
-the change and always sees the new value.
+``cfg_eps2`` no earlier than cycle I + SETTLE - 1 = I + 121. The last
+interaction of that entry in tile 11 reads A in cycle I + 11(T + 2) + T + 1
+and uses ``cfg_eps2`` of cycle I + 12(T + 2) + 1 = I + 97, 24 cycles before
+the change. The next group's first interaction reads A in tile 0 at least N +
+5 cycles after the change and always sees the new value.
 
 East link and credits
 ---------------------
 
 Results leave tile 11's ``res_out``, are registered once and are sent on
-``east_*``. Tile 11's ``list_out_*`` and ``tgt_out_*`` are left unconnected. A result slot issued in cycle x leaves on ``east_valid`` in cycle
-x + 25. The east link counts the results that leave against the group's size
-and raises ``east_last`` with the N-th. A small group's RESULTS phase can
-start while the previous group's last results are still in the chain, so the
-next group's size waits in a second register until the previous group's last
-result has left.
+``east_*``. Tile 11's ``list_out_*`` and ``tgt_out_*`` are left unconnected. A
+result slot issued in cycle x leaves on ``east_valid`` in cycle x + 25. The
+east link counts the results that leave against the group's size and raises
+``east_last`` with the N-th. A small group's RESULTS phase can start while the
+previous group's last results are still in the chain, so the next group's size
+waits in a second register until the previous group's last result has left.
 
 The east neighbour returns one credit for every cycle in which it holds
 ``east_credit`` high. The block counts credits from cycle 4 after ``rst_n``
@@ -594,7 +605,8 @@ loop. On each synchronized request the compute side copies its status and
 counters into a snapshot and clears its sticky event bits, which move into the
 register side's sticky bits. Reads return the register side's copies, which
 lag the compute side by a few ``reg_clk`` cycles. The register side clears its
-copies while it sees "configuration needed". The bounds on both crossings are in the Interface section.
+copies while it sees "configuration needed". The bounds on both crossings
+are in the Interface section.
 
 Throughput
 ==========
@@ -614,9 +626,9 @@ It prints the figure as ``FIGURE interactions_per_cycle``, and it must be at
 least 12.0.
 
 Between two full groups SETTLE sets the gap. The next group's first entry is
-issued in cycle I + SETTLE + 12T + 2, about 187 cycles later than the next
-entry of a streaming list. A group of 1,536 list entries loses
-about 2% to this gap.
+issued in cycle I + SETTLE + 12T + 2 = I + 196, 190 cycles later than the next
+entry of a streaming list. A group of 1,536 list entries loses about 2% to
+this gap.
 
 Floorplan
 =========
@@ -625,15 +637,15 @@ Tile outline
 ------------
 
 The tile is a rectangle of width W and height 2W, with its west and east edges
-the long ones. The synthesized cells take 4,628 um², and swapping the 4,212
-flip-flops for ``SDFHx1`` adds 307 um². With 2% for the clock tree and 8% for
-timing repair, 5,429 um² is planned, and at 58% utilization the core needs
-9,360 um². The core is the die less a 1.08 um margin on every side, so
-(W - 2.16)(2W - 2.16) = 9,360 um² gives W = 70.0 um. W is rounded to a whole
+the long ones. The synthesized cells take 4,160 um², and swapping the 4,542
+flip-flops for ``SDFHx1`` adds 331 um². With 2% for the clock tree and 8% for
+timing repair, 4,940 um² is planned, and at 58% utilization the core needs
+8,517 um². The core is the die less a 1.08 um margin on every side, so
+(W - 2.16)(2W - 2.16) = 8,517 um² gives W = 66.88 um. W is rounded to a whole
 number of rows (0.27 um), which keeps both sides on the row and site grids and
-the aspect at exactly 2. The tile is 69.93 by 139.86 um (259 by 518 rows), at
-58.2% planned core utilization. Placed, its 38,846 cells fill 54.6% of the
-core.
+the aspect at exactly 2. The tile is 66.96 by 133.92 um (248 by 496 rows), at
+57.9% planned core utilization. Placed, before the clock tree and repair, its
+cells fill 52.96% of the core.
 
 The register file sits across the middle of the tile. The pipeline head
 (subtractors, rounding, squares and sums) lies above it on the west side. The
@@ -677,8 +689,10 @@ its channel.
 The channels between tiles are at most 10 um wide and carry the broadcast of
 ``cfg_eps2``, ``rst_n`` and ``scan_en`` besides the chain hops. The tiles stand
 on a grid of 0.432 um by 2.16 um that the rows, the sites and the M4 and M5
-tracks share, which makes the channels 9.558 um between columns and 9.18 um
-between rows. A turn carries the 373 chain wires about 150 um north. In the
+tracks share. Each pitch is the largest grid step that keeps its channel at
+or below 9.6 um, which makes the channels 9.504 um between columns and
+8.64 um between rows. A turn carries the 373 chain wires one row pitch north.
+In the
 14 um east strip the M3, M5 and M7 tracks number 388, 291 and 218, so the turn
 uses 42% of them. Repeaters in the strip drive it within one cycle.
 
@@ -688,10 +702,15 @@ the height of T0, ``east_*`` leave on the east edge at the height of T11, and
 the register port, clocks, resets and scan use the north edge. The top routes
 on M1 to M7 and keeps M8 and M9 for power.
 
-The tile array takes 4 x 69.93 + 3 x 9.558 = 308.4 um by 3 x 139.86 + 2 x 9.18
-= 437.9 um. A west strip of 40.6 um for the SRAM column, the controller and the
-turn, the east strip, a 9.6 um strip above row 2 and a 2.16 um core margin
-bring the top to 367.4 by 452.0 um.
+The tile array takes 4 x 66.96 + 3 x 9.504 = 296.4 um by 3 x 133.92 + 2 x
+8.64 = 419.0 um. A west strip of 40.6 um for the SRAM column, the controller
+and the turn, the east strip, a 9.6 um strip above row 2 and a 2.16 um core
+margin bring the top to 355.3 by 433.1 um.
+
+Note that the present top layout still holds the earlier 69.93 by 139.86 um
+tile (P = 13). Its channels are 9.558 and 9.18 um, and its die is 367.362 by
+451.980 um. It will shrink to the figures above when it is rebuilt around the
+current tile.
 
 Clock and power
 ===============
@@ -700,10 +719,10 @@ Clock
 -----
 
 The top's ``clk`` tree enters at the north edge and reaches the twelve tile
-clock pins within 15 ps of each other. The top's own registers are balanced to
-the tile pins' arrival plus the tile's internal insertion delay, so port
-registers at both levels see one mean arrival. The SRAM clock pins hang on
-that register tree behind their clock gates and have no tree of their own.
+clock pins together. The top's own registers are balanced to the tile pins'
+arrival plus the tile's internal insertion delay, so port registers at both
+levels see one mean arrival. The SRAM clock pins hang on that register tree
+behind their clock gates and have no tree of their own.
 
 .. list-table::
    :header-rows: 1
@@ -779,7 +798,9 @@ The budget of one pipeline stage at SS is derived below.
      - about 940
 
 Stages are sized to about 940 ps of logic and wire, which gives the stage map
-of the Pipeline section. The accumulate loop stays at A = 4 cycles.
+of the Pipeline section. A whole BF16 add did not fit in one stage once the
+clock tree and global routing were in (Design review, R9), so every BF16 add
+takes two stages. The accumulate loop stays at A = 4 cycles.
 
 A hop from tile to tile is a wire between two flip-flops, so its hold check
 compares two events of one clock edge and no change of period repairs it
@@ -827,6 +848,7 @@ tile's ``scan_out`` and the top's ``scan_out[25:24]`` are tied to 0 in the RTL
 and stitched in layout.
 
 No chain may hold more than 2,500 flip-flops, and a tile chain must stay at
-or below 1,250. Split over four chains, the tile's flip-flops come to about
-1,053 per chain, so a joined top chain holds about 2,106. Chain 24 holds every flip-flop of the top's
-own compute logic, so that logic must also stay at or below 2,500 flip-flops.
+or below 1,250. Split over four chains, the tile's 4,542 flip-flops come to
+1,135 or 1,136 per chain, so a joined top chain holds 2,271. Chain 24 holds
+every flip-flop of the top's own compute logic, so that logic must also stay
+at or below 2,500 flip-flops.
