@@ -60,7 +60,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) -j 3 --output-sync=target ci-tile-function ci-top-function ci-tile-flow
 	$(MAKE) ci-top-early
-	@echo "ci: every step passed"
+	@echo "ci: 6 passed, 0 failed"
 
 ci-tile-function:
 	$(SIGNOFF) run signoff/fpa_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/ci-tile
