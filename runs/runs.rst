@@ -53,3 +53,25 @@ sources the run used.
      - 0
      - 5,095 placed
      - :doc:`tile_t6_first_route`
+   * - t6-sel
+     - tile, T = 6, P = 16
+     - e44f81f
+     - global route (detailed route running)
+     - +14.0
+     - 0
+     - +14.3 (FF)
+     - 0
+     - not routed
+     - 4,986 at global route
+     - :doc:`tile_p16_two_stage_adds`
+   * - top-route
+     - top on t6-route views
+     - dbba969
+     - GDS
+     - +26.6
+     - 0
+     - -14.1 (FF)
+     - 0
+     - 0
+     - 5,504 of SRAMs, 12 tiles
+     - :doc:`top_first_route`

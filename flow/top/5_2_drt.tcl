@@ -11,9 +11,15 @@ read_db $build/5_1_grt.odb
 
 # Fill the rows
 # Decap and filler cells go in before detailed routing, so that the router sees their
-# rails. Decaps added after routing can break spacing to the wires.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# rails. Decaps added after routing can break spacing to the wires. Each flavour needs
+# fillers of its own, so that the implant stays continuous.
+set fillers {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 check_supplies

@@ -18,6 +18,17 @@ read_sdc $::env(DESIGN_SDC)
 global_connect
 check_supplies
 
+# Rename nets that carry an instance's name
+# SPEF keeps nets and instances in one name map, so such a net loses its parasitics.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # Write the layout and the netlist
 # The database and DEF are written before extraction, which drops the router's patches.
 set physical {}

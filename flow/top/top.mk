@@ -79,11 +79,11 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/tile_gds
 	  --output $(TOP_BUILD)/6_final.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD)
 	GDS_ALLOW_EMPTY='fakeram_256x128' $(KLAYOUT) -zz -rd design_name=fpa_top -rd in_def=$(TOP_BUILD)/6_final.def \
 	  -rd in_files="$(ASAP7_GDS) $(abspath $(TOP_TILE_GDS))" -rd seal_file="" -rd layer_map="" \
-	  -rd tech_file=$(TOP_BUILD)/6_final.lyt -rd out_file=$@.part \
+	  -rd tech_file=$(TOP_BUILD)/6_final.lyt -rd out_file=$(TOP_BUILD)/6_final.part.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
 	@if grep -v "Matches GDS_ALLOW_EMPTY" $(TOP_BUILD)/logs/6_gds.log | grep -i "warning.*lef\|not found\|ERROR"; then \
 	  echo "flow: streaming left shapes out"; exit 1; fi
-	mv $@.part $@
+	mv $(TOP_BUILD)/6_final.part.gds $@
 
 # Views
 # Each Liberty view is written in a session with only its own corner loaded.
