@@ -52,3 +52,43 @@ reason = "a group's results phase starts at least SETTLE cycles after the previo
 module = "top_group_controller"
 text = ["default: begin"]
 reason = "the state register holds only the five encoded states"
+
+# Crossings between clk and reg_clk, and the asynchronous reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the compute reset pin is asynchronous and enters only its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "the register reset pin is asynchronous and enters only its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan shift holds both resets inactive and moves data only along the chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.config_acknowledge", "u_config.config_needed", "u_registers.config_request", "u_registers.status_request", "u_status.status_acknowledge"]
+reason = "four-phase request and acknowledge levels of the configuration and status crossings, and the configuration-needed level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.transfer_eps2"]
+reason = "held still from the request until the synchronized acknowledge returns; the compute side copies it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.snapshot_events", "u_status.snapshot_groups", "u_status.snapshot_interactions"]
+reason = "written only on a new synchronized status request and held until its acknowledge; the register side copies them on the synchronized acknowledge"
+
+# Register port bits that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map ignores address bits 1:0 and holds at most 16 bits in any register"

@@ -32,15 +32,15 @@ The design is **not signed off**. The figures below come from commit
 | Line and branch coverage | 90% | tile 100% and 100%, top 98.8% and 98.3% | `signoff --only coverage` |
 | Compute clock 850 MHz, setup at SS | slack >= 0 | tile -59.9 ps at sign-off (t6-route, depth 13); +14.0 ps at global route (t6-sel, depth 16) | t6-route, t6-sel |
 | Hold at SS and FF | slack >= 0 | tile -2.0 ps at FF (t6-route); +25.2 and +14.3 ps at global route (t6-sel) | t6-route, t6-sel |
-| Top's own paths (clk and reg_clk) | slack >= 0 | +0.4 ps setup at SS, +1.9 ps hold at FF, after global route on the depth-13 tile | top run on t6-route views |
+| Top's own paths (clk and reg_clk) | slack >= 0 | +26.6 ps setup at SS; hold -14.1 ps at FF on the `east_data` registers (extracted, on the depth-13 tile) | top-route |
 | Skew in the compute domain, across the hierarchy | 100 ps | 136.2 ps at SS | `scripts/check_flat_timing.py` |
-| Tile clock insertion / top insertion at the tile pins | 250 ps each | 194 ps (t6-route); 261 to 264 ps | t6-route, top after its tree |
+| Tile clock insertion / top insertion at the tile pins | 250 ps each | 194 ps mean (t6-route); 196 to 216 ps (top-route) | t6-route, top-route |
 | SLVT share of cells | 25% per level | tile 6.5% (t6-route), 1.0% (t6-sel); top 5.4% | `scripts/check_metrics.py` |
 | Tile outline | 58% utilization, height = 2 x width | 58.2%, 69.93 x 139.86 um (t6-route); 58.4% at global route, 66.96 x 133.92 um (t6-sel) | sign-off figures `utilisation_pct`, `tile_aspect` |
 | Top channels | at most 10 um | 9.558 um in a row, 9.180 um between rows | `scripts/check_metrics.py` |
 | Register-file peak placement density | 80% | 91.7% after tree and repair | `scripts/check_metrics.py` on t6-route |
 | Register-file ports | single cycle, no exception | no timing exception in either SDC (sign-off `exceptions`: 2, both case analysis of `scan_en`) | t6-route |
-| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | not yet measured | |
+| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | top 5.14% VDD, 7.76% VSS with the tiles at an estimated 69.4 mW each (own run `flow/top/6_ir.tcl`); tile not yet measured | top-route |
 | DRC and LVS | clean | tile: 0 router violations, drc and lvs pass | t6-route |
 | Scan | every chain shifts, at most 2,500 flip-flops | tile 4 x 1,053; top 26 chains, longest 2,106 | `scripts/check_scan.py` |
 | No control output unknown after reset | none | none, RTL and synthesized tile | `scripts/check_reset_x.py` |
@@ -48,13 +48,15 @@ The design is **not signed off**. The figures below come from commit
 What is closed: the RTL of both levels against the model and its benches,
 mutants and coverage, the tile's floorplan, scan, clock tree and routing flow
 with a clean route, and the top's floorplan (a snake of three rows with 10 um
-channels and a west SRAM column) through routing.
+channels and a west SRAM column) through routing to GDS with 0 router
+violations.
 
 What is open, each with its figure in `signoff/pending`: the tile's sign-off
-on the current RTL (run t6-sel is routing it), the top's routing and sign-off
+on the current RTL (run t6-sel is routing it), the top's sign-off, and its routing
 on the current tile's views, skew across the hierarchy, the register file's
-peak density, flat hold at the east link's output registers, and power and
-IR drop at both levels.
+peak density, hold at the east link's output registers, and power and
+IR drop at both levels (the top's grid misses its share with the tiles'
+estimated power).
 
 ## Tools
 
