@@ -429,9 +429,21 @@ module tile_pipeline
   assign write0_enable = stage_valid[TAIL-1];
   assign write0_slot = stage_slot[TAIL-1];
 
+  // Arm the checks once a reset has loaded this signature, so that a
+  // power-up state which no reset has cleared yet cannot trip them.
+  localparam logic [15:0] CHECKS_ARMED = 16'hA5C3;
+
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= CHECKS_ARMED;
+    end
+  end
+
   // Check that read B never meets a pending write-back
   always_ff @(posedge clk) begin
-    if (!reset && stage_valid[P-1]) begin
+    if (!reset && checks_armed == CHECKS_ARMED && stage_valid[P-1]) begin
       read_b_after_write: assert (
         !((stage_valid[P] && (stage_slot[P] == read_b_slot)) ||
           (stage_valid[P+1] && (stage_slot[P+1] == read_b_slot)) ||

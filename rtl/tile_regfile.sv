@@ -88,9 +88,21 @@ module tile_regfile
     end
   end
 
+  // Arm the checks once a reset has loaded this signature, so that a
+  // power-up state which no reset has cleared yet cannot trip them.
+  localparam logic [15:0] CHECKS_ARMED = 16'hA5C3;
+
+  logic [15:0] checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= CHECKS_ARMED;
+    end
+  end
+
   // Check that the write ports never meet on one entry
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed == CHECKS_ARMED) begin
       write_ports_distinct: assert (!(write0_enable && write1_enable && (write0_slot == write1_slot)));
     end
   end
