@@ -75,3 +75,26 @@ power with the workload.
 .. image:: images/top_first_route.png
    :width: 300
    :alt: Routed top of run top-route
+
+Sign-off run top-signoff-1
+--------------------------
+
+A whole ``signoff run`` of this layout (top-signoff-1, configuration of
+commit b3fb7b9 with the bump feed points and 69.4 mW for each tile) passed
+lock, size, design, bench, coverage, mutants, equiv, rtl, placement, grid,
+routing, lvs, corners, parasitics, power, constrained, exceptions and sdc. It
+failed::
+
+   FAIL  structure    unread_input: reg_addr[0], reg_addr[1], reg_wdata[16] and 15 more
+   FAIL  electrical   slew/func/SS: wire1270/A 0.5038 ns (at most 0.32)
+   FAIL  slack        output_hold/func/FF: -0.012154 ns, u_east.east_data[20] to east_data[20]
+   FAIL  clocks       port_skew/func/SS/clk: 0.067971 ns (at most 0.0588); slew/func/TT: 164.34 ps
+   FAIL  crossings    unlisted/func: 88 crossings with no [[crossing]] entry
+   FAIL  gatesim      tile_pipeline.sv:435: read_b_after_write fired at the first clock edge
+   FAIL  ir           drop/VSS: 5.6024 % (at most 1.5); drop/VDD: 5.0384 %
+
+The register-port bits and the crossings are by design and now have their
+entries; the assertion is armed by reset since. The clock-tree items, the
+east-link hold and the IR drop are physical work for the next pass, and each
+stands in ``signoff/pending``. The drc check had not finished when this
+record was written.

@@ -22,7 +22,7 @@ design review in `doc/design_review.rst` and the integration notes in
 ## Status
 
 The design is **not signed off**. The figures below come from commit
-8468061 and the runs named in the table (records in `runs/`).
+eb7bac7 and the runs named in the table (records in `runs/`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,8 +40,8 @@ The design is **not signed off**. The figures below come from commit
 | Top channels | at most 10 um | 9.558 um in a row, 9.180 um between rows | `scripts/check_metrics.py` |
 | Register-file peak placement density | 80% | 91.7% after tree and repair | `scripts/check_metrics.py` on t6-route |
 | Register-file ports | single cycle, no exception | no timing exception in either SDC (sign-off `exceptions`: 2, both case analysis of `scan_en`) | t6-route |
-| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | top 5.14% VDD, 7.76% VSS with the tiles at an estimated 69.4 mW each (own run `flow/top/6_ir.tcl`); tile not yet measured | top-route |
-| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass | t6-route |
+| Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | top 5.04% VDD, 5.60% VSS with the tiles at an estimated 69.4 mW each, fed at the bump points; tile not yet measured | top-signoff-1 |
+| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass (t6-route); top: 0 router violations, lvs passes (top-signoff-1) | t6-route, top-signoff-1 |
 | Scan | every chain shifts, at most 2,500 flip-flops | tile 4 x 1,053; top 26 chains, longest 2,106 | `scripts/check_scan.py` |
 | No control output unknown after reset | none | none, RTL and synthesized tile | `scripts/check_reset_x.py` |
 
@@ -52,8 +52,9 @@ channels and a west SRAM column) through routing to GDS with 0 router
 violations.
 
 What is open, each with its figure in `signoff/pending`: the tile's sign-off
-on the current RTL (run t6-sel is routing it), the top's sign-off, and its routing
-on the current tile's views, skew across the hierarchy, the register file's
+on the current RTL (run t6-sel, whose detailed route converges slowly through the
+crowded register file), the top's clock-tree items and east-link hold from
+run top-signoff-1, the top's routing on the current tile's views, skew across the hierarchy, the register file's
 peak density, hold at the east link's output registers, and power and
 IR drop at both levels (the top's grid misses its share with the tiles'
 estimated power).
