@@ -56,12 +56,12 @@ sources the run used.
    * - t6-sel
      - tile, T = 6, P = 16
      - e44f81f
-     - global route (detailed route running)
+     - detailed route stopped, not converging (1,165 violations after 8 iterations)
      - +14.0
      - 0
      - +14.3 (FF)
      - 0
-     - not routed
+     - 1,165 router violations
      - 4,986 at global route
      - :doc:`tile_p16_two_stage_adds`
    * - top-route

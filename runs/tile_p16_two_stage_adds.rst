@@ -56,3 +56,15 @@ so read A has no decoder between the counter and its multiplexers. That run
 
 At global route, t6-sel has no overflow (M2 52%, M3 43%, M4 29%), 58.4%
 utilization, 1.0% SLVT and hold slack of +25.2 ps at SS and +14.3 ps at FF.
+
+Detailed routing of t6-sel was stopped in its ninth iteration because it was
+not converging. The violation count at the end of iterations 0 to 7 was
+11,797, 10,035, about 7,400, 3,959, about 2,200, 1,808, 1,421 and 1,165,
+against 10,149, 1,277, 808, 7 and 0 for t6-route. The tree and hold repair
+of t6-sel added 4,968 hold buffers (hold at SS read -59.5 ps before repair),
+and the placement picture after global route shows the register-file region
+packed solid. The own check had already measured that region at 91.7% peak
+density after repair on t6-route, against the 80% limit. The next pass must
+open the register-file region (a larger region or a density cap inside it)
+and cut the hold repair (its margin, and the chain inputs' 4 ps minimum
+delay) before routing again. Sign-off of t6-sel was therefore not run.

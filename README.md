@@ -52,8 +52,8 @@ channels and a west SRAM column) through routing to GDS with 0 router
 violations.
 
 What is open, each with its figure in `signoff/pending`: the tile's sign-off
-on the current RTL (run t6-sel, whose detailed route converges slowly through the
-crowded register file), the top's clock-tree items and east-link hold from
+on the current RTL (run t6-sel: detailed routing was stopped at 1,165 violations because the
+crowded register-file region did not let it converge), the top's clock-tree items and east-link hold from
 run top-signoff-1, the top's routing on the current tile's views, skew across the hierarchy, the register file's
 peak density, hold at the east link's output registers, and power and
 IR drop at both levels (the top's grid misses its share with the tiles'
