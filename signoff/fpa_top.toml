@@ -67,12 +67,6 @@ modes = ["func"]
 reason = "the register reset pin is asynchronous and enters only its two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "scan shift holds both resets inactive and moves data only along the chains"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_config.config_acknowledge", "u_config.config_needed", "u_registers.config_request", "u_registers.status_request", "u_status.status_acknowledge"]
 reason = "four-phase request and acknowledge levels of the configuration and status crossings, and the configuration-needed level"

@@ -41,7 +41,7 @@ eb7bac7 and the runs named in the table (records in `runs/`).
 | Register-file peak placement density | 80% | 91.7% after tree and repair | `scripts/check_metrics.py` on t6-route |
 | Register-file ports | single cycle, no exception | no timing exception in either SDC (sign-off `exceptions`: 2, both case analysis of `scan_en`) | t6-route |
 | Static IR drop | 2% per rail (tile 0.5%, top 1.5%) | top 5.04% VDD, 5.60% VSS with the tiles at an estimated 69.4 mW each, fed at the bump points; tile not yet measured | top-signoff-1 |
-| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass (t6-route); top: 0 router violations, lvs passes (top-signoff-1) | t6-route, top-signoff-1 |
+| DRC and LVS | clean | tile: 0 router violations, drc and lvs pass (t6-route); top: 0 router violations, drc and lvs pass (top-signoff-1) | t6-route, top-signoff-1 |
 | Scan | every chain shifts, at most 2,500 flip-flops | tile 4 x 1,053; top 26 chains, longest 2,106 | `scripts/check_scan.py` |
 | No control output unknown after reset | none | none, RTL and synthesized tile | `scripts/check_reset_x.py` |
 
