@@ -28,3 +28,8 @@ figure = "tile_aspect"             # west and east edges twice as long as north 
 value = "die_height_um / die_width_um"
 min = 1.9995
 max = 2.0005
+
+[[goal]]
+figure = "die_area_um2"            # outline at 58% utilization (56% to 60%) of the frozen netlist, about 4,860 um2 of cells
+min = 8480.0
+max = 9150.0
