@@ -181,3 +181,24 @@ proc group_means_present {clock groups corner} {
   }
   return $means
 }
+
+# Lock every cell that drives a clock net, so that later legalization leaves the tree
+# where it was balanced. Returns the number of cells locked.
+proc lock_clock_cells {} {
+  set locked 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+  return $locked
+}

@@ -66,6 +66,12 @@ set delayed [balance_leaves clk $heads SS $tile_leaf_tolerance $tile_delay_cell 
 puts "clock tree: $delayed delay cells put in front of the leaves"
 puts "legalize: [join_region regfile] new cells joined the register file region"
 detailed_placement
+
+# Hold the tree in place
+# Legalization after the hold repairs moved the two delay cells of one leaf 5 um away from
+# it, and its registers were clocked 33 ps after the mean once routed (run t6-bal: 258.7 ps
+# against the 250 ps budget). Locked, the tree stays where it was balanced.
+puts "clock tree: [lock_clock_cells] clock cells locked"
 report_clock_tree $build/reports/4_cts_tree_built.rpt $corners
 
 # Read the constraints against the built tree

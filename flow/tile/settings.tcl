@@ -14,6 +14,10 @@ set tile_width_step 0.27
 set tile_regfile_pattern *u_regfile*
 set tile_regfile_density 0.50
 set tile_regfile_side_margin 6.0
+# Bands along the region's north and south edges, outside it, where global placement
+# keeps the density at most this many percent
+set tile_regfile_band 3.24
+set tile_regfile_band_density 45
 
 # Pins
 set tile_pin_layer_west M4
