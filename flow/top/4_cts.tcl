@@ -198,7 +198,11 @@ set_propagated_clock [all_clocks]
 # Balance the leaves of each register tree
 # The builder left the west tree's leaves 108 ps apart at SS on a 50 by 255 um sink region
 # (run top-pv-1), more than the compute domain's whole skew budget across the hierarchy.
+# Leaves that the builder hung on a branch buffer 160 um away were 20 ps later once extracted
+# than global routing estimated (run top-final-2), which left a scan hop at -1.4 ps of hold,
+# so such leaves move to the nearest buffer of that level first.
 dict for {side pins} $register_pins {
+  puts "clock tree: [rehang_far_leaves $heads($side) $top_leaf_max_wire] $side leaves hung on a nearer buffer"
   puts "clock tree: [split_mixed_leaves $heads($side) $top_clock_buffer] $side buffers gave their registers a leaf"
   set delayed [balance_leaves clk [list $heads($side)] SS $top_leaf_tolerance $top_delay_cell $top_leaf_delay_limit]
   puts "clock tree: $delayed delay cells put in front of the $side leaves"

@@ -67,6 +67,7 @@ set top_cluster_size 20
 set top_leaf_tolerance 12.0
 set top_leaf_delay_limit 10
 set top_cluster_diameter 20
+set top_leaf_max_wire 60.0
 set top_setup_margin 5
 # Repaired with 10 ps, the east_data outputs read -3.8 ps of hold at FF once extracted
 # (run top-open).
