@@ -57,15 +57,30 @@ signoff: views
 	$(MAKE) own-checks
 
 # continuous integration
-# The function checks and the flow run side by side: 4 + 4 + 6 threads.
 .PHONY: ci ci-tile-function ci-top-function ci-tile-flow ci-top-early
 
+# The function checks and the tile flow run side by side, each with a log of its own.
+CI_SERIAL = model-test check-reset-x check-reset-x-bad
+CI_PARALLEL = ci-tile-function ci-top-function ci-tile-flow
+
 ci:
-	$(MAKE) model-test
-	$(MAKE) check-reset-x check-reset-x-bad
-	$(MAKE) -j 3 --output-sync=target ci-tile-function ci-top-function ci-tile-flow
-	$(MAKE) ci-top-early
-	@echo "ci: 7 passed, 0 failed"
+	@mkdir -p $(BUILD)/ci
+	@passed=""; failed=""; \
+	for step in $(CI_SERIAL); do \
+	  if $(MAKE) --no-print-directory $$step; then passed="$$passed $$step"; else failed="$$failed $$step"; fi; \
+	done; \
+	for step in $(CI_PARALLEL); do \
+	  { $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; echo $$? > $(BUILD)/ci/$$step.status; } & \
+	done; \
+	wait; \
+	for step in $(CI_PARALLEL); do \
+	  cat $(BUILD)/ci/$$step.log; \
+	  if [ "$$(cat $(BUILD)/ci/$$step.status 2>/dev/null)" = 0 ]; then passed="$$passed $$step"; else failed="$$failed $$step"; fi; \
+	done; \
+	if $(MAKE) --no-print-directory ci-top-early; then passed="$$passed ci-top-early"; else failed="$$failed ci-top-early"; fi; \
+	echo "ci: passed:$${passed:- none}"; \
+	echo "ci: failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 ci-tile-function:
 	$(SIGNOFF) run signoff/fpa_tile.toml --only lock,design,bench,mutants,coverage -j 4 --out $(BUILD)/signoff/ci-tile
