@@ -2,6 +2,8 @@
 
 source flow/common/asap7.tcl
 source flow/common/reports.tcl
+source flow/common/final.tcl
+source flow/common/eco.tcl
 source flow/tile/settings.tcl
 set build $::env(DESIGN_BUILD)
 
@@ -33,5 +35,11 @@ check_antennas -report_file $build/reports/5_2_drt_antennas.rpt
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations left"
 
+# Rename nets apart from instances
+# SPEF keeps nets and instances in one name map, so a net that carries a cell's name would
+# lose its parasitics.
+puts "route: [rename_nets_apart] nets renamed apart from instances"
+
 write_db $build/5_2_drt.odb
 save_stage_image $build/reports/5_2_drt.png
+extract_spef $build/5_2_drt.spef

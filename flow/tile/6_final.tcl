@@ -8,7 +8,7 @@ set build $::env(DESIGN_BUILD)
 set corners {SS FF}
 
 read_asap7_liberty $corners
-read_db $build/5_2_drt.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 

@@ -8,15 +8,17 @@ ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7
   $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 ASAP7_GDS = $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: tile-cts tile-route tile-final tile-views
+.PHONY: tile-cts tile-route tile-eco tile-final tile-views
 
 $(eval $(call flow_stage,tile,4_cts,$(TILE_BUILD)/3_place.odb $(TILE_BUILD)/1_synth.sdc))
 $(eval $(call flow_stage,tile,5_1_grt,$(TILE_BUILD)/4_cts.odb))
 $(eval $(call flow_stage,tile,5_2_drt,$(TILE_BUILD)/5_1_grt.odb))
-$(eval $(call flow_stage,tile,6_final,$(TILE_BUILD)/5_2_drt.odb))
+$(eval $(call flow_stage,tile,5_3_eco,$(TILE_BUILD)/5_2_drt.odb $(TILE_BUILD)/1_synth.sdc))
+$(eval $(call flow_stage,tile,6_final,$(TILE_BUILD)/5_3_eco.odb))
 
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-route: $(TILE_BUILD)/5_2_drt.odb
+tile-eco: $(TILE_BUILD)/5_3_eco.odb
 tile-final: $(TILE_BUILD)/6_final.gds
 tile-views: $(TILE_VIEWS)/fpa_tile.lef
 

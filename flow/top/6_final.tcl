@@ -11,7 +11,7 @@ set build $::env(DESIGN_BUILD)
 set corners {SS FF}
 
 read_top_corners $corners
-read_db $build/5_2_drt.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 

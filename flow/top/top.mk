@@ -30,7 +30,7 @@ top_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) DESIGN_BUILD=$(TOP
   TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 top_BUILD = $(TOP_BUILD)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-ir top-check-floorplan top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-ir top-check-floorplan top-clean
 
 $(TOP_BUILD)/stamps/1_synth: $(TOP_VERILOG) $(TOP_SDC) flow/top/config.mk flow-force
 	$(call flow_stamp,$@,$(TOP_VERILOG) $(TOP_SDC) flow/top/config.mk,$(FLOW_DONT_USE))
@@ -61,7 +61,8 @@ $(eval $(call flow_stage,top,3_place,$(TOP_BUILD)/3_3_resize.odb $(TOP_SDC) $(TO
 $(eval $(call flow_stage,top,4_cts,$(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/reports.tcl flow/top/clock_tree.tcl))
 $(eval $(call flow_stage,top,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/reports.tcl))
 $(eval $(call flow_stage,top,5_2_drt,$(TOP_BUILD)/5_1_grt.odb $(TOP_SETTINGS)))
-$(eval $(call flow_stage,top,6_final,$(TOP_BUILD)/5_2_drt.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/reports.tcl))
+$(eval $(call flow_stage,top,5_3_eco,$(TOP_BUILD)/5_2_drt.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/reports.tcl))
+$(eval $(call flow_stage,top,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/reports.tcl))
 
 # Stream the layout with the tile's GDS merged
 # The SRAM has no GDS in the platform and stays an empty cell. KLayout finds the LEF files of
@@ -114,6 +115,7 @@ top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_2_drt.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds signoff/fpa_top.bumps.toml
 top-views: $(TOP_VIEWS)/fpa_top.lef
 top-ir: $(TOP_BUILD)/reports/6_ir.rpt

@@ -1,0 +1,144 @@
+# Post-route timing ECO
+
+# Extract the layout into a SPEF
+# Extraction drops the router's patches from the database in memory, so the database is
+# written before it, and nothing is routed after it in the same session. The kit's rules
+# hold one set of coefficients, so one SPEF serves every corner.
+proc extract_spef {spef} {
+  global asap7_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+  write_spef $spef
+}
+
+proc read_spef_corners {spef corners} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_worst_slack {type} {
+  sta::time_sta_ui [sta::worst_slack_cmd $type]
+}
+
+# Placement status, master and location of every standard cell
+proc eco_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isCore]} {
+      continue
+    }
+    dict set snapshot [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $snapshot
+}
+
+# Cells that are new, resized or moved since the snapshot
+proc eco_changed_insts {snapshot} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isCore] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} {
+      lappend changed $inst
+      continue
+    }
+    lassign [dict get $snapshot $name] status master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Repair hold and setup on the extracted parasitics, and route the changed nets again
+# Every cell present before the repair is locked while the new and resized cells are
+# legalized, so the rest of the routing stays valid. The wires of each net that touches a
+# new, resized or moved cell are removed, since wires left on a net whose pins changed
+# break the router's connectivity check.
+proc eco_repair {build hold_margin fillers route_args} {
+  set block [ord::get_db_block]
+  remove_fillers
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+
+  # Lock the cells in place
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore] && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+
+  # Repair
+  set hold_before [count_insts hold*]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  if {[eco_worst_slack max] < 0.0} {
+    repair_timing -setup -setup_margin 0 -verbose
+  }
+  puts "eco: [expr {[count_insts hold*] - $hold_before}] hold buffers inserted"
+
+  # Legalize the new and resized cells
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} {
+      continue
+    }
+    if {[lindex [dict get $snapshot $name] 1] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      incr resized
+    }
+  }
+  puts "eco: $resized cells resized"
+  detailed_placement
+  dict for {name entry} $snapshot {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex $entry 0]
+    }
+  }
+  check_placement -verbose
+
+  # Remove the wires of the changed nets
+  set nets {}
+  foreach inst [eco_changed_insts $snapshot] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set removed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: wires of $removed of [dict size $nets] changed nets removed"
+
+  # Fill and route
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  check_supplies
+  global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+  detailed_route -output_drc $build/reports/5_3_eco_drt_violations.rpt \
+    -output_maze $build/reports/5_3_eco_maze.log {*}$route_args
+  puts "eco: [detailed_route_num_drvs] routing violations left"
+}
+
+# Decap and filler masters, both flavours, so that the implant stays continuous
+proc filler_masters {} {
+  set fillers {}
+  foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  return $fillers
+}
