@@ -21,6 +21,10 @@ proc eco_worst_slack {type} {
   sta::time_sta_ui [sta::worst_slack_cmd $type]
 }
 
+proc eco_electrical_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
 # Placement status, master and location of every standard cell
 proc eco_snapshot {} {
   set snapshot {}
@@ -53,7 +57,7 @@ proc eco_changed_insts {snapshot} {
   return $changed
 }
 
-# Repair hold and setup on the extracted parasitics, and route the changed nets again
+# Repair slew, capacitance, hold and setup on the extracted parasitics, and route the changed nets again
 # Every cell present before the repair is locked while the new and resized cells are
 # legalized, so the rest of the routing stays valid. The wires of each net that touches a
 # new, resized or moved cell are removed, since wires left on a net whose pins changed
@@ -72,6 +76,9 @@ proc eco_repair {build hold_margin fillers route_args} {
   }
 
   # Repair
+  # Slew and capacitance are repaired with a small margin, since the parasitics are
+  # extracted from the routes themselves.
+  repair_design -slew_margin 10 -cap_margin 10
   set hold_before [count_insts hold*]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
   if {[eco_worst_slack max] < 0.0} {

@@ -40,8 +40,10 @@ report_corner_slack $build/reports/5_3_eco_routed.rpt $corners
 set eco_hold_margin 5.0
 set setup_wns [eco_worst_slack max]
 set hold_wns [eco_worst_slack min]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps, hold margin %.1f ps" $setup_wns $hold_wns $eco_hold_margin]
-if {$setup_wns < 0.0 || $hold_wns < $eco_hold_margin} {
+set electrical [eco_electrical_violations]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps, hold margin %.1f ps, %d slew and capacitance violations" \
+  $setup_wns $hold_wns $eco_hold_margin $electrical]
+if {$setup_wns < 0.0 || $hold_wns < $eco_hold_margin || $electrical > 0} {
   eco_repair $build $eco_hold_margin [filler_masters] {-droute_end_iter 64 -verbose 1}
   write_db $build/5_3_eco.odb
   extract_spef $build/5_3_eco.spef
