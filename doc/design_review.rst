@@ -110,11 +110,11 @@ script that gives each figure.
        top's root to the tile clock pins.
      - clock-tree runs (``flow/tile/4_cts.tcl``, ``flow/top/4_cts.tcl``),
        skew and port paths in ``scripts/check_flat_timing.py``
-     - open in part. The tile's mean insertion at SS is 225.7 ps in the
-       sign-off run of t6-bal, but its latest register reads 258.7 ps. The
-       top reaches the tile pins at 189.4 to 197.2 ps (top-final-2), and
-       ``scripts/check_flat_timing.py`` measures 78.9 ps of skew at SS and
-       80.2 ps at FF across both levels.
+     - open in part. The tile's mean insertion at SS is 238.2 ps in the
+       sign-off run of clean-1, but its latest register reads 254.1 ps. The
+       top reaches the tile pins at 189.7 to 195.9 ps (clean-1), and
+       ``scripts/check_flat_timing.py`` measures 56.2 ps of skew at SS and 59.2 ps at FF across both levels
+       (clean-1).
    * - R8
      - With the chain-input minimum delay set to the neighbour's
        clock-to-output alone, the tile sees +10 ps of hold slack and adds no
@@ -128,10 +128,10 @@ script that gives each figure.
      - hold at FF across the hierarchy in ``scripts/check_flat_timing.py``,
        hold buffers in the channels in ``scripts/check_metrics.py`` (must be
        0)
-     - passes. On t6-bal and top-final-2, ``scripts/check_flat_timing.py``
-       finds every hop and row turn of the three chains within setup (worst
-       +617.5 ps) and hold (worst +40.1 ps), and ``scripts/check_metrics.py``
-       counts none of the top's 3,414 hold buffers in the channels.
+     - passes. On clean-1, ``scripts/check_flat_timing.py`` finds every hop
+       and row turn of the three chains within setup (worst +616.9 ps) and hold (worst +39.6 ps), and
+       ``scripts/check_metrics.py`` counts none of the top's 3,212 hold
+       buffers in the channels.
    * - R9
      - ``SDFHx1`` at SS has 68 to 85 ps of clock-to-output and 25 to 33 ps of
        setup, and the derate on data and both clock paths takes about 65 ps.
@@ -145,8 +145,8 @@ script that gives each figure.
      - tile clock-tree and global-route runs at SS with scan flip-flops,
        clock gates, derates and uncertainty (``flow/tile/4_cts.tcl``,
        ``flow/tile/5_1_grt.tcl``), then the tile sign-off run
-     - passes. The tile's sign-off run on t6-bal meets setup at SS by
-       +21.6 ps, and flat timing across both levels by +73.5 ps.
+     - passes. The tile's sign-off run on clean-1 meets setup at SS by
+       +25.5 ps, and flat timing across both levels by +59.6 ps.
    * - R10
      - The SRAM Liberty gives 1.345 pJ per clock edge. An ungated macro at
        850 MHz draws 2.42 mW against the 1.5 mW counted, 9.7 mW for four
@@ -156,8 +156,8 @@ script that gives each figure.
        wrapper.
      - the top's power run in sign-off with the activity of
        ``fpa_top_tb +test=workload``, and its IR run at that power
-     - passes. The top's sign-off power and IR runs (top-final-2) use the
-       workload's activity, and the drop is 1.34% on VDD and 1.35% on VSS
+     - passes. The top's sign-off power and IR runs (clean-1) use the
+       workload's activity, and the drop is 1.357% on VDD and 1.356% on VSS
        against 1.5%.
    * - C1
      - A short compute reset clears the active and held softening values. A
@@ -192,8 +192,8 @@ script that gives each figure.
        power of the sustained workload, and the top grid is sized from that
        estimate.
      - the top's IR run in sign-off, with tile currents
-     - passes. Sign-off loads each tile with its own run's power (15.4 mW,
-       t6-bal) and reads 1.34% and 1.35% in top-final-2. The flow's own
+     - passes. Sign-off loads each tile with its own run's power (15.5 mW,
+       clean-1) and reads 1.357% and 1.356%. The flow's own
        ``flow/top/6_ir.tcl`` gives M8 and M9 the resistance of M7 and reads
        far more, so sign-off is the judge.
    * - D1

@@ -141,3 +141,47 @@ sources the run used.
      - 0
      - 12 tiles, 5,504 of SRAMs
      - :doc:`top_final`
+   * - t6-band
+     - tile, register-file bands, locked tree, ECO
+     - 863051f
+     - GDS and views, flow extraction
+     - +21.9
+     - 0
+     - +3.8 (FF, flow extraction)
+     - 0
+     - 0
+     - 4,908
+     - :doc:`tile_t6_band`
+   * - top-band
+     - top on t6-band views, leaves on the nearest branch
+     - 863051f
+     - GDS, flow extraction, flat check
+     - +91.4
+     - 0
+     - +10.8 (FF, flow extraction)
+     - 0
+     - 0
+     - 12 tiles, 5,504 of SRAMs
+     - :doc:`top_band`
+   * - clean-1 tile
+     - tile, one ``make signoff`` from a clean checkout
+     - 863051f
+     - GDS, views, sign-off FAIL (ir, electrical)
+     - +25.5
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 4,865
+     - :doc:`clean_1`
+   * - clean-1 top
+     - top on clean-1 tile views
+     - 863051f
+     - GDS, views, sign-off FAIL only on ``levels`` (the tile)
+     - +67.8
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 12 tiles, 5,504 of SRAMs
+     - :doc:`clean_1`

@@ -96,3 +96,16 @@ clock wires run longer than placement estimated. The balancing target is the
 latest leaf at the tree stage, the gated tree of register-file entry 0's
 position registers, which has no delay cell and arrives 19 ps later here than
 in t6-bal.
+
+A trial on a copy of the routed database (not in the flow) took one delay cell
+out of each of the 40 leaves whose registers arrived more than 6.5 ps after
+the mean at SS, rewiring the leaf around the cell nearest it, and then ran the
+ECO's hold repair and routing. Extracted, the latest register moved from 254.0
+to 245.6 ps and the mean from 237.9 to 236.3 ps, with 0 router violations after
+four iterations and hold at FF of +3.8 ps. Setup at SS fell from +22.1 to
++5.9 ps, on the chain input ``tgt_in_data[48]``, whose capture register now
+clocks about 18 ps earlier, and the repair added 57 hold buffers. The tree
+stage's estimates are what placed these leaves wrong, so such a trim belongs
+after routing, on extracted parasitics, with a setup guard per leaf.
+``remove_buffers`` stopped inside the incremental global-route window
+(GRT-0703), so the trial rewired the nets in the database instead.

@@ -21,60 +21,71 @@ design review in `doc/design_review.rst` and the integration notes in
 
 ## Status
 
-The tile is **signed off** (`SIGNOFF PASS`, run t6-bal). The top is **not signed off**: its complete sign-off run (top-signoff-4) passed 28 checks and failed only `slack`, on one scan hop that misses hold at FF by 1.4 ps. That miss is listed in `signoff/pending`, and a `signoff run --only slack` with the row reads OPEN.
+Neither level is signed off. The last complete rebuild, run clean-1, is one
+`make signoff` from a clean checkout of commit `863051f` with an empty
+`build/`. Its tile failed sign-off on two checks, a VSS drop of 0.507% against
+0.5% and eight pins at 330 ps of slew at SS against 320 ps, and `make signoff`
+stopped after the tile. The top's sign-off, run alone on the same layouts,
+passed every check except `levels`, which fails because the tile's report says
+FAIL. Both tile misses have fixes in commit `a05fa39` (centred M5 straps, and a
+slew repair in the ECO stage), and run clean-2, a clean `make signoff` of that
+commit, was still running when these figures were taken.
 
 The RTL is frozen at commit `eb7bac7` (see the RTL freeze section of the
 specification). No RTL change has been made since. The figures below come from
-the layouts of tile run t6-bal (flow commit `5e8c49c`) and top run top-final-2
-(flow commit `7c53007`), and from the sign-off runs and own checks made on
-them. `runs/signoff.csv` holds the figures that `signoff run --record` wrote.
+run clean-1 (flow commit `863051f`, records in `runs/clean_1.rst`,
+`runs/tile_t6_band.rst` and `runs/top_band.rst`) unless the row names another
+run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bit-exact results against the model | every result | every bench run passes at both levels, on the RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
-| Size | about 340,000 cells | 384,015 cells over both levels (12 tiles of 31,528 logic cells and the top's 5,679) | sign-off `all_levels_cells`, top-final-2 |
+| Bit-exact results against the model | every result | every bench run passes at both levels, on the RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim`, clean-1 |
+| Size | about 340,000 cells | 384,015 cells over both levels (12 tiles of 31,528 logic cells and the top's 5,679) | sign-off `all_levels_cells`, clean-1 |
 | Throughput while a list streams | 12 interactions per cycle | 12.0000 | top bench run `workload` |
-| Mutants caught, all and control logic | 85% and 70% | tile 93% and 90%, top 93% and 90% | sign-off `mutants` |
+| Mutants caught, all and control logic | 85% and 70% | tile 93% and 90%, top 93% and 90% | sign-off `mutants`, clean-1 |
 | Line and branch coverage | 90% | tile 100% and 100%, top 99.9% and 99.7% | sign-off `coverage`, also in CI |
-| Setup at SS, 850 MHz | slack >= 0 | tile +21.6 ps, top +69.2 ps | sign-off t6-bal, top-final-2 |
-| Hold at FF | slack >= 0 | tile +5.0 ps, top **-1.4 ps, open**, on one scan hop (1 of 8,378 endpoints) | sign-off t6-bal, top-final-2 |
-| Flat timing across the hierarchy (both modes, SS and FF) | slack >= 0, skew 100 ps | setup +73.5 ps, hold **-1.4 ps** on the same scan hop, skew 78.9 ps at SS and 80.2 ps at FF, all 33 chain hops and row turns met (hold +40.1 ps at worst) | `scripts/check_flat_timing.py` |
-| Tile clock insertion at SS | 250 ps | mean 225.7 ps (sign-off figure), latest register 258.7 ps | t6-bal |
-| Top insertion to the tile pins at SS, and their spread | 250 ps, 15 ps | 189.4 to 197.2 ps, spread 7.8 ps | top-final-2 |
-| SLVT share of cells | 25% per level | tile 1.07%, top 5.72% | `scripts/check_metrics.py` |
-| Tile outline | 58% utilization, height = 2 x width | 57.16%, 66.96 x 133.92 um | `scripts/check_metrics.py`, sign-off `tile_aspect` |
-| Top channels, and hold buffers in them | at most 10 um, none | 8.640 to 9.504 um, 0 of 3,414 hold buffers | `scripts/check_metrics.py` |
-| Register-file peak placement density | 80% | **83.8%, open** (see below) | `scripts/check_metrics.py` on t6-bal |
-| Static IR drop | tile 0.5%, top 1.5% | tile 0.485%, top VDD 1.34%, VSS 1.35% | sign-off t6-bal, top-final-2 |
-| Power at the sustained workload | none | tile 15.4 mW, top 196.4 mW, of which 191.9 mW in the twelve tiles | sign-off `power` |
-| DRC, LVS and routing | clean | tile: 0 router violations, drc and lvs pass; top: 0 router violations, drc, lvs and levels pass | sign-off t6-bal, top-final-2 |
-| Scan | every chain shifts, at most 2,500 flip-flops | tile 4 chains of 1,135 and 1,136 flip-flops, top 26 chains, longest 2,271, every chain shifts at both levels | `scripts/check_scan.py` |
-| No control output unknown after reset | none | none, on the RTL and on both final netlists | `scripts/check_reset_x.py` |
+| Setup at SS, 850 MHz | slack >= 0 | tile +25.5 ps, top +67.8 ps | sign-off, clean-1 |
+| Hold at FF | slack >= 0 | tile +3.8 ps, top +7.9 ps (+11.3 ps inside the top, at an SRAM write enable, an estimate) | sign-off, clean-1 |
+| Flat timing across the hierarchy (both modes, SS and FF) | slack >= 0, skew 100 ps | setup +59.6 ps, hold +3.6 ps (a scan hop inside tile 0), skew 56.2 ps at SS and 59.2 ps at FF, all 33 chain hops and row turns met (hold +39.6 ps, setup +616.9 ps at worst) | `scripts/check_flat_timing.py`, clean-1 |
+| Tile clock insertion at SS | 250 ps | mean 238.2 ps (sign-off figure), latest register **254.1 ps, open** | clean-1 |
+| Top insertion to the tile pins at SS, and their spread | 250 ps, 15 ps | 189.7 to 195.9 ps, spread 6.3 ps | flow report of clean-1 |
+| SLVT share of cells | 25% per level | tile 1.06%, top 5.85% | `scripts/check_metrics.py`, clean-1 |
+| Tile outline | 58% utilization, height = 2 x width | 57.48%, 66.96 x 133.92 um (8,967 um2, goal 8,480 to 9,150) | sign-off `goals`, clean-1 |
+| Register-file peak placement density | 80% | 79.4% | `scripts/check_metrics.py`, clean-1 |
+| Top channels, and hold buffers in them | at most 10 um, none | 8.640 to 9.504 um, 0 of 3,212 hold buffers | `scripts/check_metrics.py`, clean-1 |
+| Static IR drop | tile 0.5%, top 1.5% | tile VDD 0.496%, **VSS 0.507%, failed**; top VDD 1.357%, VSS 1.356% | sign-off, clean-1 |
+| Power at the sustained workload | none | tile 15.5 mW, top 198.3 mW, of which 193.8 mW in the twelve tiles | sign-off `power`, clean-1 |
+| Slew at SS | 320 ps | tile **330 ps on 8 pins, failed**; top within the limit | sign-off `electrical`, clean-1 |
+| DRC, LVS and routing | clean | tile: 0 router violations, drc and lvs pass; top: 0 router violations, drc and lvs pass | sign-off, clean-1 |
+| Scan | every chain shifts, at most 2,500 flip-flops | tile 4 chains of 1,135 and 1,136 flip-flops, top 26 chains, longest 2,271, every chain shifts at both levels | `scripts/check_scan.py`, clean-1 |
+| No control output unknown after reset | none | none, on the RTL and on both final netlists | `scripts/check_reset_x.py`, clean-1 |
 
-What is closed: the RTL of both levels against the model, the tile
-(`SIGNOFF PASS` in run t6-bal), every check of the top's sign-off except one
-hold path (clock trees, power grid, IR drop, routing, DRC, LVS and levels among
-them), skew and chain hops across the hierarchy, and every own check except
-the register-file density and the flat hold on that same scan hop.
+The planned size follows the first synthesis. A tile at six targets, the
+accepted low end, holds about 31,500 logic cells, and the top about 5,700 of
+its own, against the hand-off sheet's estimates of 27,000 and 14,000. Nothing
+was padded or cut to meet the estimate of about 340,000 cells in all.
 
-What is open: the peak placement density over the register file is 83.8%
-against 80%. The peak bin straddles the north edge of the register-file
-region, where global placement packs the cells that are not in the region to
-about 95% against its boundary, while the region's own cells fill their part of
-the bin to 77%. It is listed in `signoff/pending` and in the t6-bal record,
-with the next step.
+Paths that touch the SRAMs are timed with the kit's typical-only SRAM view and
+a 10% derate at every corner, so their slacks at the top are estimates.
 
-The top's one hold miss is a direct scan hop in the list buffer
-(`u_list_buffer.read_data[48]` QN to `u_list_buffer.sram_write_data[85]` SI),
-at -1.4 ps at FF once extracted, after repair at global route with a 20 ps
-margin. A post-route hold ECO on the routed database was tried and is not in the
-flow: it inserted 148 buffers with a 3 ps margin, and detailed routing of the
-changed nets stopped on a connectivity break (`checkConnectivity break, net
-west_data[9]`). A working ECO stage is the next step.
+What is closed: the RTL of both levels against the model, every check of the
+top's own sign-off in clean-1, the top's former hold miss on a list-buffer scan
+hop, the register-file density, and a post-route ECO stage at both levels that
+`make signoff` runs.
 
-The tile's latest register is clocked 258.7 ps after its clock pin at SS,
-against the 250 ps insertion budget, while the mean that sign-off reports is
-225.7 ps.
+What is open:
+
+- The tile's VSS drop (0.507% in clean-1) and eight slew pins. The fixes are in
+  commit `a05fa39` and have not yet been signed off.
+- The tile's latest register is clocked 254.1 ps after its clock pin at SS,
+  against the 250 ps insertion budget. It is listed in `signoff/pending` with
+  its cause, and `runs/tile_t6_band.rst` records a trial that reached 245.6 ps
+  at a cost of 16 ps of setup.
+- The hold repair has not shrunk in the tile (3,364 buffers in t6-band against
+  3,244 in t6-bal). The top's fell from 3,414 to 3,202 (top-band), because its
+  far leaves now hang on the nearest branch buffer.
+- `signoff` did not see the top's tile as signed off, so the top is not signed
+  off either.
 
 Every own check has been seen to fail on a bad input (`make own-checks-bad`,
 record in `runs/own_checks_bad_inputs.rst`). The flow's own IR estimate
@@ -93,19 +104,21 @@ only), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, and `signoff run --early` on the placed tile and the synthesized top (13 minutes on 15 cores) |
+| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, and `signoff run --early` on the placed tile and the synthesized top (13 minutes on 15 cores). It ends by naming the steps that passed and those that failed |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
-| `make tile-place`, `tile-final`, `tile-views` | Tile flow to placement, to GDS, and its hand-off views |
-| `make top-place`, `top-final`, `top-views` | Top flow on the tile's views. `top-final` also rewrites `signoff/fpa_top.bumps.toml` from the final layout |
+| `make tile-place`, `tile-eco`, `tile-final`, `tile-views` | Tile flow to placement, through the post-route ECO, to GDS, and its hand-off views |
+| `make top-place`, `top-eco`, `top-final`, `top-views` | Top flow on the tile's views. `top-final` also rewrites `signoff/fpa_top.bumps.toml` from the final layout |
 | `make views` | Both levels' GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC in `build/views/` |
 | `make signoff` | Rebuilds every level from a clean checkout, runs `signoff run` on the tile and then the top, and the own checks (`make own-checks`) |
 | `make own-checks-bad` | Runs every own check on inputs made bad on purpose, and passes when each fails as it should |
 
 Every stage of the flow saves a database under `build/` and is rebuilt only
 when the content of its inputs changes. The thread count (`FLOW_THREADS`, 6 by
-default) counts as an input, because results differ with it. A full rebuild
-takes about 45 minutes for the tile and 25 minutes for the top, and sign-off
-about 10 minutes for the tile and 50 minutes for the top. The figures above
-come from those stages and sign-off runs made one by one on the same commits;
-`make signoff` itself has not been run from a clean checkout in one
-invocation.
+default) counts as an input, because results differ with it. Detailed routing
+writes its database and then extracts it, and the ECO stage (`5_3_eco`) times
+that extraction at SS and FF. When hold misses a 5 ps margin, setup misses or
+any slew or capacitance limit is broken, it repairs with every existing cell
+locked, removes the wires of the changed nets and routes again. Otherwise it
+passes the database through. In run clean-1 the tile took 53 minutes to its
+views, the top 31 minutes, the tile's sign-off 15 minutes and the top's about
+an hour, most of it in `drc`.
