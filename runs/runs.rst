@@ -185,3 +185,14 @@ sources the run used.
      - 0
      - 12 tiles, 5,504 of SRAMs
      - :doc:`clean_1`
+   * - clean-2 tile
+     - tile, centred M5 straps, slew repair in the ECO
+     - a05fa39
+     - GDS, views, SIGNOFF PASS
+     - +28.2
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
+     - 4,866
+     - :doc:`clean_2`
