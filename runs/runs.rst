@@ -196,3 +196,14 @@ sources the run used.
      - 0
      - 4,866
      - :doc:`clean_2`
+   * - clean-2 top
+     - top on clean-2 tile views, one ``make signoff``
+     - a05fa39
+     - GDS, views, SIGNOFF PASS, own checks pass
+     - +72.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 12 tiles, 5,504 of SRAMs
+     - :doc:`clean_2`

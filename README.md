@@ -12,7 +12,7 @@ a register block on its own 200 MHz clock. While a list streams, the array
 performs 12 interactions per cycle, bit for bit as the reference model in
 `model/` computes them.
 
-<img src="runs/images/top_final.png" width="260" alt="Routed fpa_top with its twelve tiles">
+<img src="runs/images/top_clean_2.png" width="260" alt="Routed fpa_top with its twelve tiles">
 
 The specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`, the rounding of every step in `doc/arithmetic.rst`, the
@@ -21,69 +21,59 @@ design review in `doc/design_review.rst` and the integration notes in
 
 ## Status
 
-The tile is **signed off** in run clean-2 (`SIGNOFF PASS`), a clean
-`make signoff` of commit `a05fa39`, whose tile sign-off was also run alone on
-the finished tile while the top was built. The top is **not signed off yet**.
-Its sign-off within clean-2 had not finished when these figures were taken. In
-the previous clean run, clean-1 (commit `863051f`), the top's own sign-off
-passed every check except `levels`, which failed only because that run's tile
-failed on a VSS drop of 0.507% and eight slew pins. Commit `a05fa39` fixed both
-(centred M5 straps, and a slew repair in the ECO stage).
+Both levels are **signed off**. Run clean-2, one `make signoff` from a clean
+checkout of commit `a05fa39` with an empty `build/`, gave `SIGNOFF PASS` for
+the tile and for the top, and every own check passed. The record is
+`runs/clean_2.rst`, and every figure below comes from that run unless the row
+says otherwise.
 
 The RTL is frozen at commit `eb7bac7` (see the RTL freeze section of the
-specification). No RTL change has been made since. The figures below come from
-run clean-1 (flow commit `863051f`, records in `runs/clean_1.rst`,
-`runs/tile_t6_band.rst` and `runs/top_band.rst`) unless the row names another
-run. The tile's figures of clean-2 are in `runs/clean_2.rst`.
+specification). No RTL change has been made since.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Bit-exact results against the model | every result | every bench run passes at both levels, on the RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim`, clean-1 |
-| Size | about 340,000 cells | 384,015 cells over both levels (12 tiles of 31,528 logic cells and the top's 5,679) | sign-off `all_levels_cells`, clean-1 |
+| Bit-exact results against the model | every result | every bench run passes at both levels, on the RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
+| Size | about 340,000 cells | 384,015 cells over both levels (12 tiles of 31,528 logic cells and the top's 5,679) | sign-off `all_levels_cells` |
 | Throughput while a list streams | 12 interactions per cycle | 12.0000 | top bench run `workload` |
-| Mutants caught, all and control logic | 85% and 70% | tile 93% and 90%, top 93% and 90% | sign-off `mutants`, clean-1 |
+| Mutants caught, all and control logic | 85% and 70% | tile 93% and 90%, top 93% and 90% | sign-off `mutants` |
 | Line and branch coverage | 90% | tile 100% and 100%, top 99.9% and 99.7% | sign-off `coverage`, also in CI |
-| Setup at SS, 850 MHz | slack >= 0 | tile +28.2 ps (clean-2), top +67.8 ps (clean-1) | sign-off |
-| Hold at FF | slack >= 0 | tile +5.3 ps (clean-2), top +7.9 ps (clean-1; +11.3 ps inside the top, at an SRAM write enable, an estimate) | sign-off |
-| Flat timing across the hierarchy (both modes, SS and FF) | slack >= 0, skew 100 ps | setup +59.6 ps, hold +3.6 ps (a scan hop inside tile 0), skew 56.2 ps at SS and 59.2 ps at FF, all 33 chain hops and row turns met (hold +39.6 ps, setup +616.9 ps at worst) | `scripts/check_flat_timing.py`, clean-1 |
-| Tile clock insertion at SS | 250 ps | mean 238.7 ps (sign-off figure), latest register **253.3 ps, open** | clean-2 |
-| Top insertion to the tile pins at SS, and their spread | 250 ps, 15 ps | 189.7 to 195.9 ps, spread 6.3 ps | flow report of clean-1 |
-| SLVT share of cells | 25% per level | tile 1.06%, top 5.85% | `scripts/check_metrics.py`, clean-1 |
-| Tile outline | 58% utilization, height = 2 x width | 57.48%, 66.96 x 133.92 um (8,967 um2, goal 8,480 to 9,150) | sign-off `goals`, clean-1 |
-| Register-file peak placement density | 80% | 79.4% | `scripts/check_metrics.py`, clean-1 |
-| Top channels, and hold buffers in them | at most 10 um, none | 8.640 to 9.504 um, 0 of 3,212 hold buffers | `scripts/check_metrics.py`, clean-1 |
-| Static IR drop | tile 0.5%, top 1.5% | tile VDD 0.339%, VSS 0.312% (clean-2; 0.507% on VSS failed in clean-1); top VDD 1.357%, VSS 1.356% (clean-1) | sign-off |
-| Power at the sustained workload | none | tile 15.5 mW, top 198.3 mW, of which 193.8 mW in the twelve tiles | sign-off `power`, clean-1 |
-| Slew at SS | 320 ps | tile 271.6 ps (clean-2; 330 ps on 8 pins failed in clean-1); top within the limit (clean-1) | sign-off `electrical` |
-| DRC, LVS and routing | clean | tile: 0 router violations, drc and lvs pass; top: 0 router violations, drc and lvs pass | sign-off, clean-1 |
-| Scan | every chain shifts, at most 2,500 flip-flops | tile 4 chains of 1,135 and 1,136 flip-flops, top 26 chains, longest 2,271, every chain shifts at both levels | `scripts/check_scan.py`, clean-1 |
-| No control output unknown after reset | none | none, on the RTL and on both final netlists | `scripts/check_reset_x.py`, clean-1 |
+| Setup at SS, 850 MHz | slack >= 0 | tile +28.2 ps, top +72.9 ps | sign-off |
+| Hold at FF | slack >= 0 | tile +5.3 ps, top +8.8 ps at a port (+13.1 ps inside the top, at an SRAM enable, an estimate) | sign-off |
+| Flat timing across the hierarchy (both modes, SS and FF) | slack >= 0, skew 100 ps | setup +47.3 ps, hold +4.0 ps (a scan hop inside tile 0), skew 57.6 ps at SS and 55.2 ps at FF, all 33 chain hops and row turns met (hold +37.0 ps, setup +622.8 ps at worst) | `scripts/check_flat_timing.py` |
+| Tile clock insertion at SS | 250 ps | mean 238.7 ps (sign-off figure), latest register **253.3 ps, open** | flow report |
+| Top insertion to the tile pins at SS, and their spread | 250 ps, 15 ps | 187.0 to 196.1 ps, spread 9.1 ps | flow report |
+| SLVT share of cells | 25% per level | tile 1.06%, top 5.85% | `scripts/check_metrics.py` |
+| Tile outline | 58% utilization, height = 2 x width | 57.49%, 66.96 x 133.92 um (8,967 um2, goal 8,480 to 9,150) | sign-off `goals` |
+| Register-file peak placement density | 80% | 79.5% | `scripts/check_metrics.py` |
+| Top channels, and hold buffers in them | at most 10 um, none | 8.640 to 9.504 um, 0 of 3,201 hold buffers | `scripts/check_metrics.py` |
+| Static IR drop | tile 0.5%, top 1.5% | tile VDD 0.339%, VSS 0.312%; top VDD 1.356%, VSS 1.355% | sign-off |
+| Power at the sustained workload | none | tile 15.5 mW, top 198.1 mW, of which 193.6 mW in the twelve tiles | sign-off `power` |
+| Slew, capacitance and clock slew | Liberty limits, 60 ps clock slew at TT | within limits; worst tile slew 271.6 ps at SS against 320 ps, top clock slew 48.6 ps | sign-off `electrical`, `clocks` |
+| DRC, LVS and routing | clean | 0 router violations, drc and lvs pass at both levels, `levels` passes at the top | sign-off |
+| Scan | every chain shifts, at most 2,500 flip-flops | tile 4 chains of 1,135 and 1,136 flip-flops, top 26 chains, longest 2,271, every chain shifts at both levels | `scripts/check_scan.py` |
+| No control output unknown after reset | none | none, on the RTL and on both final netlists | `scripts/check_reset_x.py` |
+
+Paths that touch the SRAMs are timed with the kit's typical-only SRAM view and
+a 10% derate at every corner, so their slacks at the top are estimates.
 
 The planned size follows the first synthesis. A tile at six targets, the
 accepted low end, holds about 31,500 logic cells, and the top about 5,700 of
 its own, against the hand-off sheet's estimates of 27,000 and 14,000. Nothing
 was padded or cut to meet the estimate of about 340,000 cells in all.
 
-Paths that touch the SRAMs are timed with the kit's typical-only SRAM view and
-a 10% derate at every corner, so their slacks at the top are estimates.
-
-What is closed: the RTL of both levels against the model, the tile
-(`SIGNOFF PASS`, clean-2), every check of the top's own sign-off in clean-1,
-the top's former hold miss on a list-buffer scan hop, the register-file
-density, and a post-route ECO stage at both levels that `make signoff` runs.
-
 What is open:
 
-- The top's sign-off on the clean-2 tile, which was still running.
-- The tile's latest register is clocked 253.3 ps after its clock pin at SS
-  (clean-2), against the 250 ps insertion budget. It is listed in
-  `signoff/pending` with its cause, and `runs/tile_t6_band.rst` records a
-  trial that reached 245.6 ps at a cost of 16 ps of setup.
-- The hold repair has not shrunk in the tile (3,376 buffers in clean-2 against
-  3,244 in t6-bal). The top's fell from 3,414 to 3,201, because its far leaves
-  now hang on the nearest branch buffer.
-- The own checks have not yet run on the clean-2 layouts. On clean-1 every one
-  passed.
+- The tile's latest register is clocked 253.3 ps after its clock pin at SS,
+  against the 250 ps insertion budget, while the mean is 238.7 ps. No script
+  measures it, so it stands in `signoff/pending` with its cause.
+  `runs/tile_t6_band.rst` records a post-route trial that reached 245.6 ps at a
+  cost of 16 ps of setup, which is not in the flow.
+- The tile's hold repair has not shrunk (3,376 buffers against 3,244 in
+  t6-bal). The top's fell from 3,414 to 3,201, because its far clock leaves now
+  hang on the nearest branch buffer.
+- The hand-off views, integration notes and the 1.0 release have not been
+  redone on the clean-2 layouts. `make signoff` built the views, but the
+  integration notes still describe the earlier layouts.
 
 Every own check has been seen to fail on a bad input (`make own-checks-bad`,
 record in `runs/own_checks_bad_inputs.rst`). The flow's own IR estimate
@@ -117,6 +107,6 @@ writes its database and then extracts it, and the ECO stage (`5_3_eco`) times
 that extraction at SS and FF. When hold misses a 5 ps margin, setup misses or
 any slew or capacitance limit is broken, it repairs with every existing cell
 locked, removes the wires of the changed nets and routes again. Otherwise it
-passes the database through. In run clean-1 the tile took 53 minutes to its
-views, the top 31 minutes, the tile's sign-off 15 minutes and the top's about
-an hour, most of it in `drc`.
+passes the database through. In run clean-2 the tile took 62 minutes to its
+views, the top 37 minutes, the tile's sign-off 10 minutes, the top's 48 minutes
+(47 of them in `drc`) and the own checks about 20 minutes.
