@@ -7,7 +7,7 @@
   "bench": {
     "top": "fpa_tile_tb",
     "files": ["tb/fpa_tile_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases/tile"],
     "seconds": 40,
     "plusargs": ["+test=basic +seed=1", "+test=one_entry +seed=2", "+test=back_to_back +seed=3",

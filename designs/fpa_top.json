@@ -10,7 +10,7 @@
   "bench": {
     "top": "fpa_top_tb",
     "files": ["tb/fakeram_256x128.v", "tb/fpa_top_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases/top"],
     "seconds": 40,
     "plusargs": ["+test=basic +seed=1", "+test=full_group +seed=2", "+test=bank_boundary +seed=3",

@@ -48,7 +48,10 @@ script that gives each figure.
      - high
      - The synchronized reset opens every clock gate of its domain.
      - four-state run (``scripts/check_reset_x.py``),
-       ``fpa_tile_tb +test=reset_mid``, ``fpa_top_tb +test=compute_reset``
+       ``fpa_tile_tb +test=reset_mid`` (``rst_n`` in mid-traffic, twice, then
+       every slot reads zero and the case runs again),
+       ``fpa_top_tb +test=compute_reset`` (``rst_n`` alone in mid-traffic,
+       twice, then the next group's results)
      - passes. ``scripts/check_reset_x.py`` on the RTL and on the
        synthesized tile, and both bench runs.
    * - R3
@@ -72,7 +75,9 @@ script that gives each figure.
        no earlier than cycle 8 and the block counts from cycle 4. A credit is
        used when a result leaves, and a slot is issued only while the credits
        exceed the slots in flight.
-     - ``fpa_top_tb +test=credits`` and ``+test=compute_reset``, with an
+     - ``fpa_top_tb +test=credits`` and ``+test=compute_reset`` (credits sent
+       from the third edge after ``rst_n`` falls to cycle 3 after it rises
+       are ignored, and a reset in mid-traffic strands none), with an
        assertion that the count never goes negative and a check that every
        credit granted is used
      - passes
@@ -84,9 +89,13 @@ script that gives each figure.
      - high
      - A pending flag drives a four-phase request and acknowledge. The end of
        either reset sets the flag again.
-     - ``fpa_top_tb +test=compute_reset`` and ``+test=reg_reset``, each a
-       reset alone in mid-traffic followed by a register access and a group
-       in the first cycles after it
+     - ``fpa_top_tb +test=compute_reset``: ``rst_n`` alone in mid-traffic,
+       with the next group's first target offered through the reset and not
+       taken in cycle 4 after the rise or before the configuration crosses.
+       ``fpa_top_tb +test=reg_reset``: ``reg_rst_n`` alone in mid-traffic
+       with an ``EPS2`` write in flight, a read held through the reset and a
+       read raised in cycle 1 after the rise, each answered by the fourth
+       edge after the domain is out of reset, and the next groups at 0x3F80
      - passes
    * - R6
      - The softening value was to be taken at a group boundary long after the
@@ -167,8 +176,10 @@ script that gives each figure.
      - high
      - The compute reset sets "configuration needed", and ``west_ready``
        stays low until a configuration has crossed after the reset.
-     - ``fpa_top_tb +test=compute_reset`` (a short pulse, then a one-target
-       group at once), ``fpa_tile_tb +test=reset_mid``
+     - ``fpa_top_tb +test=compute_reset`` (a long pulse and one of two
+       cycles, each with a one-target group offered from the third edge after
+       the fall and held until ``west_ready`` rises),
+       ``fpa_tile_tb +test=reset_mid``
      - passes
    * - C2
      - Two ``EPS2`` writes 30 ns apart. The second write arrives while the

@@ -853,6 +853,62 @@ or below 1,250. Split over four chains, the tile's 4,542 flip-flops come to
 every flip-flop of the top's own compute logic, so that logic must also stay
 at or below 2,500 flip-flops.
 
+Verification
+============
+
+Two self-checking benches, ``fpa_tile_tb`` and ``fpa_top_tb``, share the
+reading of the case records (``tb/fpa_records.svh``). Their runs are the
+``plusargs`` of ``designs/fpa_tile.json`` and ``designs/fpa_top.json``, and
+sign-off runs each one on the RTL and on both netlists. A run compares every
+result with the model's vectors in ``tests/cases/``. The requirement on resets
+is to test each reset alone, in mid-traffic, and an access in the first cycle
+after each reset ends. Cycles are counted as in the Resets section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bench run
+     - What it covers
+   * - ``fpa_tile_tb +test=basic``, ``one_entry``, ``back_to_back``,
+       ``specials``, ``list_lengths``, ``workload``
+     - the tile's chains, drain rule and arithmetic against the model. Each
+       run starts from ``rst_n`` alone with the tile idle. In cycle 1 after
+       ``rst_n`` rises it offers a list entry, a passing target and a
+       read-back, and none of them may leave the tile. The read-backs of every
+       slot in cycles 2 to T + 1 must be taken and read zero.
+   * - ``fpa_tile_tb +test=reset_mid``
+     - ``rst_n`` in mid-traffic, twice: 0 to T - 1 cycles after a list entry,
+       while it dwells, and after the write-backs of the last entry have
+       landed. The outputs are low from the second edge after the fall, every
+       slot reads zero afterwards, the cycle 1 records are dropped, the cycle 2
+       read-backs are taken, and the whole case then runs again.
+   * - ``fpa_top_tb +test=basic``, ``full_group``, ``bank_boundary``,
+       ``malformed``, ``credits``, ``config``, ``workload``
+     - the west link, the list buffer, the group controller, the credits, the
+       register map and the softening crossing against the model, after both
+       resets low together at power-up
+   * - ``fpa_top_tb +test=compute_reset``
+     - ``rst_n`` alone (``reg_rst_n`` stays high), twice while results are in
+       flight: a long pulse, during which the register port answers and
+       ``STATUS.COMPUTE_RESET``, ``GROUPS`` and ``INTERACTIONS`` read 1, 0
+       and 0, and a pulse of two cycles. ``west_ready`` and ``east_valid`` are
+       low from the third edge after the fall to cycle 4 after the rise, credits
+       sent in that time are ignored, and the dropped groups send no result.
+       The next group's first target is offered from the third edge after the
+       fall and held. It is not taken while the domain is in reset or in cycle
+       4 after ``rst_n`` rises, the first cycle that the release reaches, and
+       its group uses the value that ``EPS2`` reads back.
+   * - ``fpa_top_tb +test=reg_reset``
+     - ``reg_rst_n`` alone (``rst_n`` stays high), twice while the last group
+       streams, whose results must still match. An ``EPS2`` write is in flight
+       when the first reset falls, and ``reg_ack`` is low from the third edge.
+       A list entry sent during the reset must be taken, because this reset
+       does not lower ``west_ready``. A read raised during the first reset and
+       held, and a read raised in cycle 1 after the second reset rises, each
+       see ``reg_ack`` by the fourth edge after the domain is out of reset,
+       with ``ID`` and ``EPS2`` = 0x3F80. Later groups use 0x3F80.
+
 RTL freeze
 ==========
 

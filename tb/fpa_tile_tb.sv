@@ -107,12 +107,6 @@ module fpa_tile_tb;
     .res_out_data   (res_out_data)
   );
 
-  // case vectors
-  logic [135:0] stimulus [MAX_LINES];
-  logic [131:0] expected [MAX_LINES];
-  int           stimulus_count;
-  int           expected_count;
-
   // expected chain outputs, indexed by cycle
   list_record_t   list_ring [RING] = '{default: '0};
   target_record_t target_ring [RING] = '{default: '0};
@@ -149,97 +143,17 @@ module fpa_tile_tb;
   int drain_extra_max;
 
   // counters
-  int errors = 0;
   int list_checked = 0;
   int targets_passed = 0;
   int results_passed = 0;
   int results_read = 0;
-  int unsigned rng_state;
 
-  // random numbers
-  function automatic int unsigned random_word();
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 17);
-    rng_state = rng_state ^ (rng_state << 5);
-    return rng_state;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(random_word() % (high - low + 1));
-  endfunction
-
-  function automatic bit chance(int percent);
-    return random_range(0, 99) < percent;
-  endfunction
-
-  function automatic logic [127:0] random_wide();
-    return {random_word(), random_word(), random_word(), random_word()};
-  endfunction
+  // run options, random numbers, error reporting and case records
+`include "fpa_records.svh"
 
   function automatic int max2(int a, int b);
     return a > b ? a : b;
   endfunction
-
-  // error reporting
-  event stop_event;
-
-  task automatic fail_now(string message);
-    $display("error: cycle %0d: %s", cycle, message);
-    $display("BENCH FAIL (%s, seed %0d)", test_name, seed);
-    $finish;
-    @(stop_event);
-  endtask
-
-  task automatic error(string message);
-    $display("error: cycle %0d: %s", cycle, message);
-    errors++;
-    if (errors >= 8) begin
-      $display("BENCH FAIL (%s, seed %0d): %0d errors", test_name, seed, errors);
-      $finish;
-      @(stop_event);
-    end
-  endtask
-
-  // vector loading
-  task automatic load_case(string name);
-    string stimulus_path;
-    string expected_path;
-    int    handle;
-
-    stimulus_path = $sformatf("tests/cases/tile/%s/stimulus.hex", name);
-    expected_path = $sformatf("tests/cases/tile/%s/expected.hex", name);
-    foreach (stimulus[i]) stimulus[i] = '0;
-    foreach (expected[i]) expected[i] = '0;
-
-    handle = $fopen(stimulus_path, "r");
-    if (handle == 0) fail_now($sformatf("cannot open %s", stimulus_path));
-    $fclose(handle);
-    handle = $fopen(expected_path, "r");
-    if (handle == 0) fail_now($sformatf("cannot open %s", expected_path));
-    $fclose(handle);
-
-    $readmemh(stimulus_path, stimulus);
-    $readmemh(expected_path, expected);
-
-    stimulus_count = -1;
-    for (int i = 0; i < MAX_LINES; i++) begin
-      if (stimulus[i][135:132] == 4'hF) begin
-        stimulus_count = i;
-        break;
-      end
-    end
-    if (stimulus_count < 0) fail_now($sformatf("%s has no end record", stimulus_path));
-
-    expected_count = -1;
-    for (int i = 0; i < MAX_LINES; i++) begin
-      if (expected[i] == {132{1'b1}}) begin
-        expected_count = i;
-        break;
-      end
-    end
-    if (expected_count < 0) fail_now($sformatf("%s has no end line", expected_path));
-    $display("tile bench: case %s, %0d records, %0d results", name, stimulus_count, expected_count);
-  endtask
 
   // Two groups appended to the specials case, at one entry position E. The first
   // cancels sums to every depth of the FP32 adders, and the second takes them below
@@ -363,17 +277,9 @@ module fpa_tile_tb;
     groups_done = 0;
   endtask
 
-  task automatic wait_until(int target_cycle);
-    while (cycle < target_cycle) @(drive_tick);
-  endtask
-
   // Inputs change a tenth of a period after the edge and outputs are sampled at four tenths,
   // so no bench assignment meets a clock edge. Idle chain inputs carry random fields, so a
   // valid bit that is ignored shows as a mismatch.
-  task automatic run_clock();
-    forever #(period_ns / 2.0) clk = ~clk;
-  endtask
-
   task automatic run_phases();
     forever begin
       @(posedge clk);
@@ -537,8 +443,33 @@ module fpa_tile_tb;
     repeat (low_cycles) @(drive_tick);
     rst_n = 1'b1;
     $display("tile bench: reset low in cycles %0d to %0d, released in cycle %0d", fall, cycle - 1, cycle);
+    offer_after_release();
     @(drive_tick);
     restart_sequence();
+  endtask
+
+  // Chains: the tile ignores every record while it is in reset and in the first cycle
+  // after, so a record presented in cycle 1 after rst_n rises is dropped and records
+  // are taken from cycle 2 on. In the cycle of the rise (cycle 1), present a record on
+  // every chain of a kind that leaves the tile when taken: a list entry, a target
+  // passing through and a read-back of slot 0. None of them may show at the outputs.
+  // Cycle 2 reads back every slot (read_zero), and those reads must be taken. Fixed
+  // values keep the random sequence of the run.
+  task automatic offer_after_release();
+    @(fill_tick);
+    #(period_ns * 0.05);
+    list_in_valid = 1'b1;
+    list_in_last = 1'b1;
+    list_in_data = {4{32'h3F80_5A5A}};
+    tgt_in_valid = 1'b1;
+    tgt_in_hop = 4'd3;
+    tgt_in_slot = 4'd1;
+    tgt_in_data = {3{32'h0123_4567}};
+    res_in_valid = 1'b1;
+    res_in_full = 1'b0;
+    res_in_hop = 4'd0;
+    res_in_slot = 4'd0;
+    res_in_data = {4{32'hA5A5_0F0F}};
   endtask
 
   // The register file resets to zero, so every slot reads back zero before the first load.
@@ -642,23 +573,13 @@ module fpa_tile_tb;
     end
   endtask
 
-  // watchdog
-  task automatic run_watchdog(int limit_cycles);
-    wait (cycle >= limit_cycles);
-    fail_now($sformatf("watchdog: no end after %0d cycles", limit_cycles));
-  endtask
-
   initial begin
     string case_name;
     int    stop_entries;
     int    total_entries;
 
     // read options
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    rng_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
-    if (rng_state == 0) rng_state = 1;
+    read_options();
     pass_percent = (seed % 4) * 30;
     readback_gap_max = 1 + seed % 3;
     drain_extra_max = 1 + seed % 6;
@@ -670,7 +591,8 @@ module fpa_tile_tb;
         case_name = test_name;
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
-    load_case(case_name);
+    load_case("tile", case_name);
+    $display("tile bench: case %s, %0d records, %0d results", case_name, stimulus_count, expected_count);
     if (test_name == "specials") append_directed();
     $display("tile bench: T %0d, drain %0d cycles, clock %.3f ns, seed %0d, pass-through %0d%%",
              T, D, period_ns, seed, pass_percent);
@@ -688,6 +610,7 @@ module fpa_tile_tb;
     quiet_to = cycle + 1;
     ignore_to = cycle;
     $display("tile bench: reset released in cycle %0d", cycle);
+    offer_after_release();
     @(drive_tick);
     read_zero();
 

@@ -90,12 +90,6 @@ module fpa_top_tb;
     .reg_rdata   (reg_rdata)
   );
 
-  // case vectors
-  logic [135:0] stimulus [MAX_LINES];
-  logic [131:0] expected [MAX_LINES];
-  int           stimulus_count;
-  int           expected_count;
-
   // groups and compute-reset epochs from the vectors
   int group_count;
   int group_first_line [MAX_GROUPS];
@@ -121,6 +115,7 @@ module fpa_top_tb;
   int spurious_to = 1 << 30;
   int reg_quiet_from = 4;
   int reg_quiet_to = 1 << 30;
+  int attempt_cycle = -1;
   bit reg_released = 0;
 
   // east link and credits of the current epoch
@@ -172,89 +167,8 @@ module fpa_top_tb;
   logic [31:0] sticky_expected = '0;
   logic [31:0] sticky_known = STICKY_MASK;
 
-  // counters
-  int errors = 0;
-  int unsigned rng_state;
-
-  // random numbers
-  function automatic int unsigned random_word();
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 17);
-    rng_state = rng_state ^ (rng_state << 5);
-    return rng_state;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(random_word() % (high - low + 1));
-  endfunction
-
-  function automatic bit chance(int percent);
-    return random_range(0, 99) < percent;
-  endfunction
-
-  function automatic logic [127:0] random_wide();
-    return {random_word(), random_word(), random_word(), random_word()};
-  endfunction
-
-  // error reporting
-  event stop_event;
-
-  task automatic fail_now(string message);
-    $display("error: cycle %0d: %s", cycle, message);
-    $display("BENCH FAIL (%s, seed %0d)", test_name, seed);
-    $finish;
-    @(stop_event);
-  endtask
-
-  task automatic error(string message);
-    $display("error: cycle %0d: %s", cycle, message);
-    errors++;
-    if (errors >= 8) begin
-      $display("BENCH FAIL (%s, seed %0d): %0d errors", test_name, seed, errors);
-      $finish;
-      @(stop_event);
-    end
-  endtask
-
-  // vector loading
-  task automatic load_case(string name);
-    string stimulus_path;
-    string expected_path;
-    int    handle;
-
-    stimulus_path = $sformatf("tests/cases/top/%s/stimulus.hex", name);
-    expected_path = $sformatf("tests/cases/top/%s/expected.hex", name);
-    foreach (stimulus[i]) stimulus[i] = '0;
-    foreach (expected[i]) expected[i] = '0;
-
-    handle = $fopen(stimulus_path, "r");
-    if (handle == 0) fail_now($sformatf("cannot open %s", stimulus_path));
-    $fclose(handle);
-    handle = $fopen(expected_path, "r");
-    if (handle == 0) fail_now($sformatf("cannot open %s", expected_path));
-    $fclose(handle);
-
-    $readmemh(stimulus_path, stimulus);
-    $readmemh(expected_path, expected);
-
-    stimulus_count = -1;
-    for (int i = 0; i < MAX_LINES; i++) begin
-      if (stimulus[i][135:132] == 4'hF) begin
-        stimulus_count = i;
-        break;
-      end
-    end
-    if (stimulus_count < 0) fail_now($sformatf("%s has no end record", stimulus_path));
-
-    expected_count = -1;
-    for (int i = 0; i < MAX_LINES; i++) begin
-      if (expected[i] == {132{1'b1}}) begin
-        expected_count = i;
-        break;
-      end
-    end
-    if (expected_count < 0) fail_now($sformatf("%s has no end line", expected_path));
-  endtask
+  // run options, random numbers, error reporting and case records
+`include "fpa_records.svh"
 
   // Full groups appended to the full_group case, each with results known without the
   // model. With zero softening and every entry at one position E:
@@ -426,11 +340,7 @@ module fpa_top_tb;
              name_of_case, stimulus_count, group_count, expected_count, epoch_count);
   endtask
 
-  // clocks
-  task automatic run_clock();
-    forever #(period_ns / 2.0) clk = ~clk;
-  endtask
-
+  // register clock
   task automatic run_reg_clock(real phase_ns);
     #(phase_ns);
     forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
@@ -490,6 +400,11 @@ module fpa_top_tb;
   always @(check_tick) begin
     int granted_before;
 
+    // the record held since the compute reset is still offered in cycle 4 after rst_n
+    // rises, the first cycle in which the release reaches the compute logic
+    if (cycle == attempt_cycle && west_valid !== 1'b1)
+      error("no west record offered in cycle 4 after the compute reset's release");
+
     if (cycle >= quiet_from && cycle <= quiet_to) begin
       if (west_ready !== 1'b0 || east_valid !== 1'b0)
         error($sformatf("compute reset: west_ready %b, east_valid %b", west_ready, east_valid));
@@ -531,9 +446,30 @@ module fpa_top_tb;
     end
   end
 
+  // wait for reg_ack at a level, for 64 reg_clk cycles at most
+  task automatic wait_reg_ack(logic level, string message);
+    int waited;
+    waited = 0;
+    do begin
+      @(reg_tick);
+      waited++;
+      if (waited > 64) fail_now(message);
+    end while (reg_ack !== level);
+  endtask
+
+  // phases 3 and 4: drop reg_req, change the other inputs, and wait for reg_ack to fall
+  task automatic end_access(string what);
+    reg_req = 1'b0;
+    reg_phase = 2;
+    reg_we = random_word() % 2;
+    reg_addr = 12'(random_word());
+    reg_wdata = random_word();
+    wait_reg_ack(1'b0, $sformatf("reg_ack stays high for %s", what));
+    reg_phase = 0;
+  endtask
+
   // four-phase register access
   task automatic reg_access(bit write, logic [11:0] address, logic [31:0] write_data, output logic [31:0] read_data);
-    int waited;
     int hold;
 
     wait (reg_released);
@@ -547,12 +483,7 @@ module fpa_top_tb;
       previous_write_ns = write_start_ns;
       write_start_ns = $realtime;
     end
-    waited = 0;
-    do begin
-      @(reg_tick);
-      waited++;
-      if (waited > 64) fail_now($sformatf("no reg_ack for address %h", address));
-    end while (reg_ack !== 1'b1);
+    wait_reg_ack(1'b1, $sformatf("no reg_ack for address %h", address));
     read_data = reg_rdata;
     if (write && read_data !== 32'h0) error($sformatf("write to %h returned read data %h", address, read_data));
 
@@ -564,18 +495,7 @@ module fpa_top_tb;
         error($sformatf("address %h: reg_ack %b, reg_rdata %h while reg_req is held, expected 1, %h",
                         address, reg_ack, reg_rdata, read_data));
     end
-    reg_req = 1'b0;
-    reg_phase = 2;
-    reg_we = random_word() % 2;
-    reg_addr = 12'(random_word());
-    reg_wdata = random_word();
-    waited = 0;
-    do begin
-      @(reg_tick);
-      waited++;
-      if (waited > 64) fail_now($sformatf("reg_ack stays high for address %h", address));
-    end while (reg_ack !== 1'b0);
-    reg_phase = 0;
+    end_access($sformatf("address %h", address));
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] read_data);
@@ -608,10 +528,6 @@ module fpa_top_tb;
   // wait until the first `count` groups have left or been dropped
   task automatic wait_groups(int count);
     while (line_group[next_line] < count) @(check_tick);
-  endtask
-
-  task automatic wait_until(int target_cycle);
-    while (cycle < target_cycle) @(drive_tick);
   endtask
 
   // new compute epoch after a reset
@@ -733,8 +649,24 @@ module fpa_top_tb;
     config_wait = 0;
   endtask
 
-  // compute reset in mid-traffic
-  task automatic compute_reset(bit long_pulse);
+  // The record at index, the first west record after a compute reset, presented while
+  // west_ready must be low and held until it is taken (a sender may raise and hold
+  // west_valid while west_ready is low). The main loop's send_west then holds the same
+  // record. It must not be taken while the compute domain is in reset, nor in the first
+  // cycle after the release reaches the logic, nor before a configuration has crossed.
+  task automatic present_record(int index);
+    logic [3:0] op;
+    op = stimulus[index][135:132];
+    if (index >= stimulus_count || op > 4'd3)
+      fail_now($sformatf("record %0d after a compute reset is not a west record", index));
+    west_valid = 1'b1;
+    west_kind = op == 4'd1 || op == 4'd2;
+    west_last = op == 4'd2 || op == 4'd3;
+    west_data = stimulus[index][127:0];
+  endtask
+
+  // compute reset in mid-traffic, alone (reg_rst_n stays high)
+  task automatic compute_reset(bit long_pulse, int next_index);
     int          fall;
     int          rise;
     int          delay;
@@ -750,11 +682,13 @@ module fpa_top_tb;
     fall = cycle;
     rst_n = 1'b0;
     credit_enabled = 0;
-    quiet_from = fall + 4;
+    quiet_from = fall + 3;
     quiet_to = 1 << 30;
     spurious_from = fall + 3;
     spurious_to = 1 << 30;
     if (long_pulse) begin
+      wait_until(fall + 3);
+      present_record(next_index);
 
       // read STATUS and the counters during the reset
       wait_until(fall + 12);
@@ -774,8 +708,13 @@ module fpa_top_tb;
     rst_n = 1'b1;
     quiet_to = rise + 3;
     spurious_to = rise + 2;
+    attempt_cycle = rise + 3;
     $display("top bench: compute reset from cycle %0d to %0d (%.2f ns low)", fall, rise,
              (rise - fall) * period_ns);
+    if (!long_pulse) begin
+      wait_until(fall + 3);
+      present_record(next_index);
+    end
     wait_until(fall + 4 > rise + 2 ? fall + 4 : rise + 2);
     epoch++;
     start_epoch(rise);
@@ -783,37 +722,95 @@ module fpa_top_tb;
     fast_group = 1;
   endtask
 
-  // register reset while the last group streams
+  // Finish a read whose reg_req is already high: reg_ack must be high by the reg_tick
+  // after edge deadline, with the read data, and must fall after reg_req drops.
+  task automatic finish_held_read(int deadline, logic [31:0] value, string what);
+    while (reg_ack !== 1'b1 && reg_cycle < deadline) @(reg_tick);
+    if (reg_ack !== 1'b1) begin
+      error($sformatf("%s: no reg_ack by reg_clk edge %0d (reg_clk cycle %0d)", what, deadline, reg_cycle));
+      wait_reg_ack(1'b1, $sformatf("%s: no reg_ack", what));
+    end
+    if (reg_rdata !== value) error($sformatf("%s: read %h, expected %h", what, reg_rdata, value));
+    end_access(what);
+  endtask
+
+  // Register reset alone (rst_n stays high), twice while the last group streams.
+  // reg_ack is low from the third reg_clk edge after reg_rst_n falls until the domain is
+  // out of reset, for edge 4 after reg_rst_n rises. A request raised during the reset or
+  // in the first cycle after it is served then, with reg_ack high no later than the
+  // fourth edge after that one (edge rise + 8).
   task automatic register_reset();
-    int fall;
-    int rise;
-    logic [31:0] ignored;
+    int           fall;
+    int           rise;
+    logic [127:0] orphan_data;
+    bit           orphan_taken;
 
     wait_last_loaded();
     wait_until(cycle + random_range(0, 64));
+
+    // Mid-traffic: an EPS2 write of the value it holds is in flight when reg_rst_n falls,
+    // 1 to 4 edges after the first edge that samples reg_req. The reset ends the access,
+    // and the master drops reg_req. EPS2 takes its reset value whether the write took
+    // effect or not.
     @(reg_tick);
+    reg_phase = 1;
+    reg_we = 1'b1;
+    reg_addr = ADDR_EPS2 | 12'(random_word() % 4);
+    reg_wdata = {16'(random_word()), eps2_value};
+    reg_req = 1'b1;
+    repeat (random_range(1, 4)) @(reg_tick);
     fall = reg_cycle;
     reg_rst_n = 1'b0;
-    reg_quiet_from = fall + 4;
+    reg_req = 1'b0;
+    reg_phase = 2;
+    reg_quiet_from = fall + 3;
     reg_quiet_to = 1 << 30;
 
-    // a request during the reset gets no acknowledge
-    while (reg_cycle < fall + 5) @(reg_tick);
-    reg_phase = 3;
+    // The register reset alone does not lower west_ready: a list entry sent now, with
+    // no group open, is taken (and dropped as an orphan) before reg_rst_n rises.
+    orphan_data = random_wide();
+    orphan_taken = 0;
+    fork
+      begin
+        send_west(1'b1, 1'b0, orphan_data, 4'd1);
+        orphan_taken = 1;
+      end
+    join_none
+
+    // a read raised during the reset and held, as the protocol asks, until reg_ack
+    while (reg_cycle < fall + 4) @(reg_tick);
+    reg_phase = 1;
     reg_we = 1'b0;
-    reg_addr = ADDR_ID;
+    reg_addr = ADDR_ID | 12'(random_word() % 4);
     reg_req = 1'b1;
-    repeat (3) @(reg_tick);
-    reg_req = 1'b0;
-    @(reg_tick);
-    reg_phase = 0;
+    repeat (random_range(3, 5)) @(reg_tick);
+    if (!orphan_taken) error("west_ready low during the register reset: a list entry sent at its start was not taken");
     rise = reg_cycle;
     reg_rst_n = 1'b1;
     reg_quiet_to = rise + 3;
-    $display("top bench: cycle %0d: register reset from reg_clk cycle %0d to %0d", cycle, fall, rise);
+    $display("top bench: cycle %0d: register reset from reg_clk cycle %0d to %0d, ID read raised in cycle %0d", cycle,
+             fall, rise, fall + 4);
+    finish_held_read(rise + 8, ID_VALUE, "ID read raised during the register reset");
 
-    // access in the first reg_clk cycle after the reset ends
-    repeat (2) @(reg_tick);
+    // A short second reset, and a read of EPS2 raised in the first reg_clk cycle after
+    // reg_rst_n rises (the cycle that ends with edge rise + 1)
+    @(reg_tick);
+    fall = reg_cycle;
+    reg_rst_n = 1'b0;
+    reg_quiet_from = fall + 3;
+    reg_quiet_to = 1 << 30;
+    repeat (random_range(2, 4)) @(reg_tick);
+    rise = reg_cycle;
+    reg_rst_n = 1'b1;
+    reg_quiet_to = rise + 3;
+    reg_phase = 1;
+    reg_we = 1'b0;
+    reg_addr = ADDR_EPS2 | 12'(random_word() % 4);
+    reg_req = 1'b1;
+    $display("top bench: cycle %0d: register reset from reg_clk cycle %0d to %0d, EPS2 read raised in cycle %0d", cycle,
+             fall, rise, rise);
+    finish_held_read(rise + 8, {16'h0, EPS2_RESET}, "EPS2 read raised in the first cycle after the register reset");
+
     reg_expect(ADDR_EPS2, {16'h0, EPS2_RESET}, "EPS2 after register reset");
     eps2_value = EPS2_RESET;
     config_wait = 1;
@@ -930,12 +927,6 @@ module fpa_top_tb;
              results_total, groups_finished, accepted_total, received, inserted_targets);
   endtask
 
-  // watchdog
-  task automatic run_watchdog(int limit_cycles);
-    wait (cycle >= limit_cycles);
-    fail_now($sformatf("watchdog: no end after %0d cycles", limit_cycles));
-  endtask
-
   initial begin
     logic [3:0]   op;
     logic [127:0] payload;
@@ -947,11 +938,7 @@ module fpa_top_tb;
     int           waits;
 
     // read options
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    rng_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
-    if (rng_state == 0) rng_state = 1;
+    read_options();
 
     // link behaviour of each run
     gap_percent = 40;
@@ -988,7 +975,7 @@ module fpa_top_tb;
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     name_of_case = test_name;
-    load_case(test_name);
+    load_case("top", test_name);
     if (test_name == "full_group") append_directed();
     parse_case();
     total_entries = 0;
@@ -1081,7 +1068,7 @@ module fpa_top_tb;
           if (line_group[next_line] >= closed_groups) fail_now("EPS2 written after the last group had finished");
         end
         4'd8: begin
-          compute_reset(compute_resets == 0);
+          compute_reset(compute_resets == 0, index + 1);
           compute_resets++;
         end
         4'd9: register_reset();
