@@ -202,3 +202,85 @@ proc lock_clock_cells {} {
   }
   return $locked
 }
+
+# Take the tree's own delay buffers off the latest head
+# The builder balances the gated trees against each other with delay buffers in
+# front of the clock gates, sized for the gate tree's H-tree. Once that tree is
+# flattened, a gate can keep delay buffers that make its registers the latest of the
+# whole clock, and balance_leaves then delays every other leaf up to them. While the
+# latest leaf under one head arrives more than the tolerance (ps) after the latest leaf
+# under every head outside the cone of the delay buffer that drives it, that buffer is
+# removed. Returns the number of buffers removed.
+proc trim_late_heads {clock heads corner tolerance} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set groups {}
+    set head_of {}
+    foreach head $heads {
+      dict for {leaf registers} [tree_leaves $head] {
+        dict set head_of $leaf [$head getName]
+        foreach register $registers {
+          dict set groups $register $leaf
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set latest {}
+    dict for {leaf mean} [group_means_present $clock $groups $corner] {
+      set head [dict get $head_of $leaf]
+      if {![dict exists $latest $head] || $mean > [dict get $latest $head]} {
+        dict set latest $head $mean
+      }
+    }
+    set order [lsort -real -decreasing -stride 2 -index 1 $latest]
+    lassign $order late_name late_mean
+    set late [$block findInst $late_name]
+    # The delay buffer that drives the latest head, and the heads below it
+    set driver NULL
+    foreach iterm [$late getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set driver [[$iterm getNet] getFirstOutput]
+      }
+    }
+    if {$driver eq "NULL" || ![string match *delaybuf_* [[$driver getInst] getName]]} {
+      puts [format "clock tree: latest head %s at %.1f ps has no delay buffer in front" [plain_name $late] $late_mean]
+      break
+    }
+    set buffer [$driver getInst]
+    set below {}
+    foreach sink [clock_cone $buffer] {
+      dict set below [$sink getName] 1
+    }
+    set outside 0.0
+    foreach {name mean} $order {
+      if {![dict exists $below $name] && $mean > $outside} {
+        set outside $mean
+      }
+    }
+    puts [format "clock tree: %s latest leaf %.1f ps, %.1f ps outside %s" \
+      $corner $late_mean $outside [plain_name $buffer]]
+    if {$late_mean - $outside <= $tolerance} {
+      break
+    }
+    splice_out_buffer $buffer
+    incr removed
+  }
+  return $removed
+}
+
+# Remove a buffer and hang its loads on its input net
+# This edits the database directly: remove_buffers looks the name up as a pattern, and a
+# name with escaped brackets matches nothing, upon which it removes every buffer.
+proc splice_out_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}

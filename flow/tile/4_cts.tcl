@@ -62,6 +62,13 @@ foreach head $heads {
   incr split [split_mixed_leaves $head $clock_buffer]
 }
 puts "clock tree: $split buffers gave their registers a leaf"
+
+# Lower the balancing target
+# The builder left two delay buffers in front of the gate of register-file entry 0's
+# position registers, whose leaves then arrived 29.6 ps after every other leaf at SS
+# (263.3 against 233.7 ps, run clean-2). Balancing delayed 253 of the 261 leaves by
+# two or three delay cells to meet them, which raised the whole tree by about 30 ps.
+puts "clock tree: [trim_late_heads clk $heads SS $tile_leaf_tolerance] delay buffers taken off the latest gate"
 set delayed [balance_leaves clk $heads SS $tile_leaf_tolerance $tile_delay_cell $tile_leaf_delay_limit]
 puts "clock tree: $delayed delay cells put in front of the leaves"
 puts "legalize: [join_region regfile] new cells joined the register file region"
