@@ -40,20 +40,40 @@ export FLOW_HOME
 # hand-off views
 VIEWS ?= $(BUILD)/views
 
+# Each level hands off its layout, abstract, three Liberty corners, netlist, parasitics
+# and the constraints of both modes. The folders are emptied first, and a file beyond
+# this list fails the target, so that nothing of an older hand-off is delivered.
+view_files = $(1).gds $(1).lef $(1)_ss.lib $(1)_tt.lib $(1)_ff.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc
+
 views: tile-final tile-views top-final top-views
-	@mkdir -p $(VIEWS)/fpa_tile $(VIEWS)/fpa_top
+	rm -rf $(VIEWS)/fpa_tile $(VIEWS)/fpa_top
+	mkdir -p $(VIEWS)/fpa_tile $(VIEWS)/fpa_top
 	cp $(TILE_BUILD)/views/* $(VIEWS)/fpa_tile/
 	cp $(TILE_BUILD)/6_final.gds $(VIEWS)/fpa_tile/fpa_tile.gds
 	cp $(TOP_BUILD)/views/* $(VIEWS)/fpa_top/
 	cp $(TOP_BUILD)/6_final.gds $(VIEWS)/fpa_top/fpa_top.gds
 	@ls $(VIEWS)/fpa_tile $(VIEWS)/fpa_top
+	@missing=""; extra=""; \
+	for level in fpa_tile fpa_top; do \
+	  expected="$(call view_files,$${level})"; \
+	  for file in $$expected; do \
+	    test -f $(VIEWS)/$$level/$$file || missing="$$missing $$level/$$file"; \
+	  done; \
+	  for file in $$(ls $(VIEWS)/$$level); do \
+	    [[ " $$expected " == *" $$file "* ]] || extra="$$extra $$level/$$file"; \
+	  done; \
+	done; \
+	if [ -n "$$missing$$extra" ]; then echo "views: missing:$${missing:- none}, unexpected:$${extra:- none}"; exit 1; fi; \
+	echo "views: every expected file is in $(VIEWS), and nothing else"
 
 # full rebuild and sign-off of both levels, tile first
+# A release passes SIGNOFF_FLAGS=--release.
 SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?=
 
 signoff: views
-	$(SIGNOFF) run signoff/fpa_tile.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fpa_tile
-	$(SIGNOFF) run signoff/fpa_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fpa_top
+	$(SIGNOFF) run signoff/fpa_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fpa_tile
+	$(SIGNOFF) run signoff/fpa_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/fpa_top
 	$(MAKE) own-checks
 
 # continuous integration

@@ -1,22 +1,5 @@
 # Post-route timing ECO
 
-# Extract the layout into a SPEF
-# Extraction drops the router's patches from the database in memory, so the database is
-# written before it, and nothing is routed after it in the same session. The kit's rules
-# hold one set of coefficients, so one SPEF serves every corner.
-proc extract_spef {spef} {
-  global asap7_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-  write_spef $spef
-}
-
-proc read_spef_corners {spef corners} {
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-}
-
 proc eco_worst_slack {type} {
   sta::time_sta_ui [sta::worst_slack_cmd $type]
 }
@@ -148,4 +131,26 @@ proc filler_masters {} {
     }
   }
   return $fillers
+}
+
+# Repair what misses, then write the database and time it again
+# The margin covers the difference between this extraction and sign-off's. The script
+# after_repair is evaluated in the caller's scope just after the repair, so that a level can
+# check the repaired routes before the database is written.
+proc eco_close {build corners {after_repair {}}} {
+  set hold_margin 5.0
+  set setup_wns [eco_worst_slack max]
+  set hold_wns [eco_worst_slack min]
+  set electrical [eco_electrical_violations]
+  puts [format "eco: routed setup %.1f ps, hold %.1f ps, hold margin %.1f ps, %d slew and capacitance violations" \
+    $setup_wns $hold_wns $hold_margin $electrical]
+  if {$setup_wns < 0.0 || $hold_wns < $hold_margin || $electrical > 0} {
+    eco_repair $build $hold_margin [filler_masters] {-droute_end_iter 64 -verbose 1}
+    uplevel 1 $after_repair
+    write_db $build/5_3_eco.odb
+    extract_spef $build/5_3_eco.spef $corners
+  } else {
+    puts "eco: nothing to repair"
+    write_db $build/5_3_eco.odb
+  }
 }

@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 source flow/common/reports.tcl
 source flow/common/final.tcl
 source flow/common/eco.tcl
+source flow/common/extract.tcl
 source flow/tile/settings.tcl
 set build $::env(DESIGN_BUILD)
 
@@ -13,13 +14,7 @@ read_db $build/5_1_grt.odb
 # Decap and filler cells go in before detailed routing, so that the router sees
 # their rails. Decaps added after routing can break spacing to the wires. Each
 # flavour needs its own fillers, so that the implant stays continuous.
-set fillers {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
+filler_placement [filler_masters]
 check_placement -verbose
 global_connect
 check_supplies

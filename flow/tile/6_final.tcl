@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 source flow/common/reports.tcl
 source flow/common/backend.tcl
 source flow/common/final.tcl
+source flow/common/extract.tcl
 set build $::env(DESIGN_BUILD)
 set corners {SS FF}
 
@@ -27,13 +28,7 @@ write_def $build/6_final.def
 write_verilog -remove_cells [physical_masters] $build/6_final.v
 
 # Extract
-# The kit's rules hold one set of coefficients, so one SPEF serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/6_final.spef
-}
+extract_spef $build/6_final.spef $corners
 
 # Report timing at SS and FF
 report_clock_tree $build/reports/6_final_tree.rpt $corners

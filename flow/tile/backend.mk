@@ -40,9 +40,15 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb
 	mv $(TILE_BUILD)/6_final.part.gds $@
 
 # Views
-# Each Liberty view is written in a session with only its own corner loaded.
-$(TILE_BUILD)/stamps/6_views: $(TILE_BUILD)/6_final.odb flow/tile/6_views.tcl $(TILE_SDC) flow-force
-	$(call flow_stamp,$@,$(TILE_BUILD)/6_final.odb flow/tile/6_views.tcl $(TILE_SDC),$(FLOW_STAMP_SETTINGS))
+# Each Liberty view is written in a session with only its own corner loaded. The
+# constraints of both modes go with the views, although the flow reads only the func
+# mode's. The shift mode's are read at sign-off.
+TILE_SHIFT_SDC ?= constraints/fpa_tile.shift.sdc
+TILE_VIEW_INPUTS = $(TILE_BUILD)/6_final.odb flow/tile/6_views.tcl flow/common/asap7.tcl flow/common/views.tcl \
+  $(TILE_SDC) $(TILE_SHIFT_SDC)
+
+$(TILE_BUILD)/stamps/6_views: $(TILE_VIEW_INPUTS) flow-force
+	$(call flow_stamp,$@,$(TILE_VIEW_INPUTS),$(FLOW_STAMP_SETTINGS))
 
 $(TILE_VIEWS)/fpa_tile.lef: $(TILE_BUILD)/stamps/6_views
 	@echo "flow: tile views"
@@ -51,5 +57,7 @@ $(TILE_VIEWS)/fpa_tile.lef: $(TILE_BUILD)/stamps/6_views
 	  $(tile_ENV) VIEW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
 	    -log $(TILE_BUILD)/logs/6_views_$$corner.log -exit flow/tile/6_views.tcl || exit 1; \
 	done
-	cp $(TILE_SDC) $(TILE_VIEWS)/fpa_tile.sdc
+	rm -f $(TILE_VIEWS)/fpa_tile.sdc
+	cp $(TILE_SDC) $(TILE_VIEWS)/fpa_tile.func.sdc
+	cp $(TILE_SHIFT_SDC) $(TILE_VIEWS)/fpa_tile.shift.sdc
 	@test -f $@

@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 source flow/common/reports.tcl
 source flow/common/backend.tcl
 source flow/common/eco.tcl
+source flow/common/extract.tcl
 source flow/top/settings.tcl
 source flow/top/queries.tcl
 source flow/top/reports.tcl
@@ -36,22 +37,7 @@ read_spef_corners $build/5_2_drt.spef $corners
 report_corner_slack $build/reports/5_3_eco_routed.rpt $corners
 
 # Repair what misses
-# The margin covers the difference between this extraction and sign-off's.
-set eco_hold_margin 5.0
-set setup_wns [eco_worst_slack max]
-set hold_wns [eco_worst_slack min]
-set electrical [eco_electrical_violations]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps, hold margin %.1f ps, %d slew and capacitance violations" \
-  $setup_wns $hold_wns $eco_hold_margin $electrical]
-if {$setup_wns < 0.0 || $hold_wns < $eco_hold_margin || $electrical > 0} {
-  eco_repair $build $eco_hold_margin [filler_masters] {-droute_end_iter 64 -verbose 1}
-  write_db $build/5_3_eco.odb
-  extract_spef $build/5_3_eco.spef
-  read_spef_corners $build/5_3_eco.spef $corners
-} else {
-  puts "eco: nothing to repair"
-  write_db $build/5_3_eco.odb
-}
+eco_close $build $corners
 
 # Report timing at SS and FF
 report_corner_slack $build/reports/5_3_eco.rpt $corners

@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 source flow/common/reports.tcl
 source flow/common/backend.tcl
 source flow/common/final.tcl
+source flow/common/extract.tcl
 source flow/top/settings.tcl
 source flow/top/queries.tcl
 source flow/top/reports.tcl
@@ -32,13 +33,7 @@ write_verilog -remove_cells [physical_masters] $build/6_final.v
 write_bump_sources $build/reports/bump_sources.toml
 
 # Extract
-# The kit's rules hold one set of coefficients, so one SPEF serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/6_final.spef
-}
+extract_spef $build/6_final.spef $corners
 
 # Report the tree, timing at SS and FF, and the channels
 report_top_clock_tree $build/reports/6_final_tree.rpt $corners

@@ -87,11 +87,16 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/stamps/tile_gds
 	mv $(TOP_BUILD)/6_final.part.gds $@
 
 # Views
-# Each Liberty view is written in a session with only its own corner loaded.
+# Each Liberty view is written in a session with only its own corner loaded. The
+# constraints of both modes go with the views, although the flow reads only the func
+# mode's. The shift mode's are read at sign-off.
 TOP_VIEWS = $(TOP_BUILD)/views
+TOP_SHIFT_SDC ?= constraints/fpa_top.shift.sdc
+TOP_VIEW_INPUTS = $(TOP_BUILD)/6_final.odb flow/top/6_views.tcl flow/common/asap7.tcl flow/common/views.tcl \
+  $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_SETTINGS)
 
-$(TOP_BUILD)/stamps/6_views: $(TOP_BUILD)/6_final.odb flow/top/6_views.tcl $(TOP_SDC) $(TOP_SETTINGS) flow-force
-	$(call flow_stamp,$@,$(TOP_BUILD)/6_final.odb flow/top/6_views.tcl $(TOP_SDC) $(TOP_SETTINGS),$(FLOW_STAMP_SETTINGS))
+$(TOP_BUILD)/stamps/6_views: $(TOP_VIEW_INPUTS) flow-force
+	$(call flow_stamp,$@,$(TOP_VIEW_INPUTS),$(FLOW_STAMP_SETTINGS))
 
 $(TOP_VIEWS)/fpa_top.lef: $(TOP_BUILD)/stamps/6_views
 	@echo "flow: top views"
@@ -100,7 +105,9 @@ $(TOP_VIEWS)/fpa_top.lef: $(TOP_BUILD)/stamps/6_views
 	  $(top_ENV) VIEW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
 	    -log $(TOP_BUILD)/logs/6_views_$$corner.log -exit flow/top/6_views.tcl || exit 1; \
 	done
-	cp $(TOP_SDC) $(TOP_VIEWS)/fpa_top.sdc
+	rm -f $(TOP_VIEWS)/fpa_top.sdc
+	cp $(TOP_SDC) $(TOP_VIEWS)/fpa_top.func.sdc
+	cp $(TOP_SHIFT_SDC) $(TOP_VIEWS)/fpa_top.shift.sdc
 	@test -f $@
 
 # Static IR drop with the tiles' current
