@@ -20,11 +20,11 @@ fpa_top,core_area_um2,150495
 fpa_top,die_area_um2,153882
 fpa_top,excepted_endpoints,352
 fpa_top,exceptions,18
-fpa_top,hold_slack_ns,-0.001416
+fpa_top,hold_slack_ns,0.011719
 fpa_top,max_delays_ns,16.176
 fpa_top,period_ns,1.176
 fpa_top,power_mw,196.45
-fpa_top,setup_slack_ns,0.069212
+fpa_top,setup_slack_ns,0.102152
 fpa_top,synth_cells,6056
 fpa_top,timed_endpoints,17150
 fpa_top,wire_length_um,361796
