@@ -119,11 +119,10 @@ script that gives each figure.
        top's root to the tile clock pins.
      - clock-tree runs (``flow/tile/4_cts.tcl``, ``flow/top/4_cts.tcl``),
        skew and port paths in ``scripts/check_flat_timing.py``
-     - open in part. The tile's mean insertion at SS is 238.7 ps in the
-       sign-off run of clean-2, but its latest register reads 253.3 ps. The
-       top reaches the tile pins at 187.0 to 196.1 ps (clean-2), and
-       ``scripts/check_flat_timing.py`` measures 57.6 ps of skew at SS and 55.2 ps at FF across both levels
-       (clean-2).
+     - passes. In run release-1.0 the tile's registers are clocked 197.1 to
+       230.7 ps after its clock pin at SS (mean 212.3 ps), and the top reaches
+       the tile pins at 187.1 to 196.1 ps. ``scripts/check_flat_timing.py``
+       measures 60.5 ps of skew at SS and 48.5 ps at FF across both levels.
    * - R8
      - With the chain-input minimum delay set to the neighbour's
        clock-to-output alone, the tile sees +10 ps of hold slack and adds no
@@ -137,10 +136,10 @@ script that gives each figure.
      - hold at FF across the hierarchy in ``scripts/check_flat_timing.py``,
        hold buffers in the channels in ``scripts/check_metrics.py`` (must be
        0)
-     - passes. On clean-2, ``scripts/check_flat_timing.py`` finds every hop
-       and row turn of the three chains within setup (worst +622.8 ps) and hold (worst +37.0 ps), and
-       ``scripts/check_metrics.py`` counts none of the top's 3,201 hold
-       buffers in the channels.
+     - passes. In run release-1.0, ``scripts/check_flat_timing.py`` finds
+       every hop and row turn of the three chains within setup (worst +623.2
+       ps) and hold (worst +40.9 ps), and ``scripts/check_metrics.py`` counts
+       none of the top's 3,241 hold buffers in the channels.
    * - R9
      - ``SDFHx1`` at SS has 68 to 85 ps of clock-to-output and 25 to 33 ps of
        setup, and the derate on data and both clock paths takes about 65 ps.
@@ -154,8 +153,8 @@ script that gives each figure.
      - tile clock-tree and global-route runs at SS with scan flip-flops,
        clock gates, derates and uncertainty (``flow/tile/4_cts.tcl``,
        ``flow/tile/5_1_grt.tcl``), then the tile sign-off run
-     - passes. The tile's sign-off run on clean-2 meets setup at SS by
-       +28.2 ps, and flat timing across both levels by +47.3 ps.
+     - passes. The tile's sign-off run of release-1.0 meets setup at SS by
+       +22.6 ps, and flat timing across both levels by +60.2 ps.
    * - R10
      - The SRAM Liberty gives 1.345 pJ per clock edge. An ungated macro at
        850 MHz draws 2.42 mW against the 1.5 mW counted, 9.7 mW for four
@@ -165,8 +164,8 @@ script that gives each figure.
        wrapper.
      - the top's power run in sign-off with the activity of
        ``fpa_top_tb +test=workload``, and its IR run at that power
-     - passes. The top's sign-off power and IR runs (clean-2) use the
-       workload's activity, and the drop is 1.356% on VDD and 1.355% on VSS
+     - passes. The top's sign-off power and IR runs (release-1.0) use the
+       workload's activity, and the drop is 1.334% on VDD and 1.338% on VSS
        against 1.5%.
    * - C1
      - A short compute reset clears the active and held softening values. A
@@ -203,8 +202,8 @@ script that gives each figure.
        power of the sustained workload, and the top grid is sized from that
        estimate.
      - the top's IR run in sign-off, with tile currents
-     - passes. Sign-off loads each tile with its own run's power (15.5 mW,
-       clean-2) and reads 1.356% and 1.355%. The flow's own
+     - passes. Sign-off loads each tile with its own run's power (15.3 mW,
+       release-1.0) and reads 1.334% and 1.338%. The flow's own
        ``flow/top/6_ir.tcl`` gives M8 and M9 the resistance of M7 and reads
        far more, so sign-off is the judge.
    * - D1

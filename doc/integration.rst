@@ -2,150 +2,345 @@
 Integration notes
 =================
 
-The array is handed over as the hard macro ``fpa_top``. It contains twelve
-placed copies of the hard macro ``fpa_tile`` and four ``fakeram_256x128``
-macros. The tree walker abuts its west edge, result writeback abuts its east
-edge, and the register port, clocks, resets and scan use the north edge. Port
-names, widths, budgets and protocols are in the Interface section.
+The array is handed over as the hard macro ``fpa_top``, 355.32 x 433.08 um. It
+contains twelve placed copies of the hard macro ``fpa_tile`` (66.96 x
+133.92 um) and four ``fakeram_256x128`` SRAMs. The tree walker abuts its west
+edge and result writeback abuts its east edge. The register port, both clocks,
+both resets and scan use the north edge. You place ``fpa_top`` as one block.
+``fpa_tile`` is handed over as well, because the top's views refer to it.
+
+Unless a row names another run, every figure here comes from run release-1.0
+(``runs/release_1_0.rst``). Figures that rest on the typical-only SRAM model
+or on an abstract are marked as estimates.
 
 Hand-off views
 ==============
 
-``make views`` builds both levels to their final layout and views. It then
-copies ``build/fpa_tile/views`` and ``build/fpa_top/views``, each with its
-level's GDS, into ``build/views/fpa_tile`` and ``build/views/fpa_top``.
+``make views`` builds both levels to their final layout and writes the views
+into ``build/views/fpa_top`` and ``build/views/fpa_tile``. Every file is
+written by the flow from the signed-off layout of the same run. The Liberty
+models are written in three sessions, each with one corner loaded, from the
+functional constraints without driving cells, so that no corner borrows
+another's delays and no arc contains the clock driver.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 38 46
+   :widths: 30 70
 
-   * - View
-     - Files (``fpa_top`` shown, ``fpa_tile`` alike)
-     - Notes
-   * - GDS
-     - ``fpa_top.gds``
-     - contains the tile layouts. The SRAMs are empty cells, because the
-       PDK's ``fakeram_256x128`` has no layout.
-   * - LEF
-     - ``fpa_top.lef``
-     - abstract with pins, routing obstructions to M7 and supply pins on M9
-   * - Liberty
-     - ``fpa_top_ss.lib``, ``fpa_top_tt.lib``, ``fpa_top_ff.lib``
-     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-   * - Netlist
-     - ``fpa_top.v``
-     - with the scan chains stitched, instantiating ``fpa_tile`` and
-       ``fakeram_256x128``
-   * - SPEF
-     - ``fpa_top.spef``
-     - parasitics of the top's own nets, the tiles in ``fpa_tile.spef``
-   * - SDC
-     - ``fpa_top.sdc``
-     - functional mode. The ``shift`` mode constraints stay with the sources
-       (``constraints/fpa_top.shift.sdc``).
-
-Timing is signed off at SS and FF. Use the TT model for power estimates only.
-Figures that rest on the ``fakeram`` abstract, such as the SRAM power, are
-estimates.
+   * - File (``fpa_top`` shown, ``fpa_tile`` alike)
+     - Contents
+   * - ``fpa_top.gds``
+     - final layout, with the tile layouts merged. The SRAMs are empty cells,
+       because the PDK's ``fakeram_256x128`` has no layout.
+   * - ``fpa_top.lef``
+     - abstract with signal pins on M4 and M5, routing obstructions up to M7
+       and the supply pins ``VDD`` and ``VSS`` on the M9 straps
+   * - ``fpa_top_ss.lib``, ``fpa_top_tt.lib``, ``fpa_top_ff.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C). Use SS and FF for timing and TT for power.
+   * - ``fpa_top.v``
+     - final netlist with the scan chains stitched, instantiating ``fpa_tile``
+       and ``fakeram_256x128``, without filler, tap and decap cells
+   * - ``fpa_top.spef``
+     - parasitics of the top's own nets. The tile nets are in
+       ``fpa_tile.spef``.
+   * - ``fpa_top.func.sdc``, ``fpa_top.shift.sdc``
+     - constraints of the functional and the shift mode, as used for the
+       final layout and sign-off
 
 Placement and abutment
 ======================
 
-The west link pins lie on the west edge at the height of the south row of
-tiles, and the east link pins on the east edge at the height of the north row.
-The exact pin positions are in the LEF. The neighbours must abut so that each
-link is a short wire between flip-flops. The west neighbour drives
-``west_valid``, ``west_kind``, ``west_last`` and ``west_data`` from flip-flops
-within 530 ps, and captures ``west_ready`` with 530 ps left. The east
-neighbour captures ``east_*`` with 470 ps left and drives ``east_credit``
-within 470 ps. The budgets assume a ``BUFx2`` driver and a load of 5 fF on
-each link pin.
+Pins are on the edges named below, at the positions in the LEF. The
+coordinates are the pin centres measured from the block's lower left corner.
+The west link faces the south row of tiles and the east link the north row,
+because the results leave the snake there.
 
-Compute reset and credits
-=========================
+.. list-table:: ``fpa_top`` pins
+   :header-rows: 1
+   :widths: 30 10 8 12 40
 
-The compute reset ``rst_n`` must be one net shared by the array and both link
-neighbours, because a compute reset drops the groups in flight and restarts
-the credit count on both sides at once. The array synchronizes ``rst_n``
-itself, so you can assert and release it asynchronously. The shortest pulse
-and the overlap of both resets at power-up are given in the Resets section of
-the specification.
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+     - Position (um)
+   * - ``west_valid``, ``west_kind``, ``west_last``, ``west_data``,
+       ``west_ready``
+     - west
+     - M4
+     - 132
+     - y = 71.868 to 84.444
+   * - ``east_valid``, ``east_last``, ``east_data``, ``east_credit``
+     - east
+     - M4
+     - 131
+     - y = 289.308 to 310.620
+   * - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - north
+     - M5
+     - 81
+     - x = 30.204 to 40.764
+   * - ``clk``
+     - north
+     - M5
+     - 1
+     - x = 192.924
+   * - ``rst_n``
+     - north
+     - M5
+     - 1
+     - x = 43.068
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - north
+     - M5
+     - 53
+     - x = 42.780 to 339.132
 
-After ``rst_n`` rises, the east neighbour must grant its first credit no
-earlier than cycle 8, where cycle n ends with the n-th rising edge of ``clk``.
-The array counts credits from cycle 4, and the margin covers a release that
-falls inside a synchronizer's sampling window. The neighbour must never have
-more than 255 credits outstanding.
+The link neighbours must abut so that each link is a short wire between
+flip-flops. Their link pins should face the ranges above, because the budgets
+below leave no time for a route across the block.
 
-The west neighbour must wait for ``west_ready`` and must not count cycles
-after a reset. ``west_ready`` stays low until the softening value has crossed
-from the register domain, which needs ``reg_clk`` to run and ``reg_rst_n`` to
-be high.
+.. list-table:: Port budgets, counted from the mean clock arrival at the port registers
+   :header-rows: 1
+   :widths: 30 14 14 14 28
 
-Register port
-=============
+   * - Ports
+     - Clock
+     - Outside, input
+     - Outside, output
+     - Driver and load
+   * - ``west_*``
+     - ``clk``
+     - 530 ps
+     - 530 ps
+     - BUFx2, 5 fF
+   * - ``east_*``
+     - ``clk``
+     - 470 ps
+     - 470 ps
+     - BUFx2, 5 fF
+   * - ``reg_*``
+     - ``reg_clk``
+     - 2.5 ns
+     - 2.5 ns
+     - BUFx2, 10 fF
+   * - ``scan_*`` in ``shift`` mode
+     - ``clk``, ``reg_clk``
+     - 5 ns
+     - 5 ns
+     - BUFx2, 10 fF
+   * - ``rst_n``, ``reg_rst_n``
+     - asynchronous
+     - 50% of the period
+     -
+     - BUFx2
 
-Connect the register port to a master on ``reg_clk``. It is a four-phase
-request and acknowledge with a 12-bit byte address and 32-bit data. The
-block decodes only its own 12 address bits, so the chip's register bus
-selects the array. The master drives and captures the port with 2.5 ns on
-each side of the pins. A request can be raised in the first ``reg_clk`` cycle
-after ``reg_rst_n`` rises, and it is answered once the register domain is out
-of reset.
+The neighbour drives each input from a flip-flop within its input budget and
+captures each output with its output budget left. Every port and its protocol
+is given in the Interface section of the interface document.
 
-``reg_clk`` and ``clk`` are asynchronous. Declare them as asynchronous clock
-groups in the chip's constraints. Every path between them inside the array
-goes through a synchronized handshake.
+Inside ``fpa_top`` the tiles stand in three rows of four, 8.64 to 9.50 um
+apart, and each tile's west and east chain pins abut the channel to the next
+tile. The tile's own pins, for reference:
 
-Scan
-====
+.. list-table:: ``fpa_tile`` pins
+   :header-rows: 1
+   :widths: 44 10 8 38
 
-``scan_in[25:0]`` and ``scan_out[25:0]`` are on the north edge. Chains 0 to 24
-run on ``clk`` and chain 25 on ``reg_clk``. Chain 2k + c passes through
-chains 2c and 2c + 1 of tile k. Chain 24 holds the top's own compute
-flip-flops and chain 25 its register flip-flops. No chain holds more than 2,500
-flip-flops. The stitched order is in the netlist that is handed over.
-
-In ``shift`` mode both clocks run at 100 MHz and ``scan_en`` is high. The scan
-ports have 5 ns on each side. ``scan_en`` also drives the test enable of every
-clock gate, so tie it low in functional mode.
-
-Power
-=====
-
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the top's M8 and M9
-mesh. Feed them at the chip's bump sites only. Each rail has sites on a 100 um
-pitch, the two rails are offset by 50 um, and each site lands as a point on an
-M9 strap. The array's IR analysis assumes exactly this feed and ideal supply
-at the sites, with the site pattern centred on the die and a VSS site on the
-lowest row, which gives VDD 16 sites and VSS 15. The bump points that sign-off
-uses are in ``signoff/fpa_top.bumps.toml``. Placed against the bump grid so
-that VDD takes the lowest row, the array has 20 VDD and 12 VSS sites, and VSS
-then exceeds its 1.5% share.
-
-The static IR-drop limit of 2% per rail is split between the array's two
-levels, 1.5% in the top and 0.5% in the tiles. Any drop above the bump sites
-is outside this budget. Each SRAM is counted at 1.5 mW, and the tile power
-comes from the sustained workload.
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``res_in_*``, ``res_out_*``
+     - west, east
+     - M4
+     - y = 3.084 to 22.812
+   * - ``list_in_*``, ``list_out_*``
+     - west, east
+     - M4
+     - y = 50.076 to 68.652
+   * - ``tgt_in_*``, ``tgt_out_*``
+     - west, east
+     - M4
+     - y = 68.796 to 83.772
+   * - ``clk``, ``rst_n``, ``cfg_eps2``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - north
+     - M5
+     - x = 5.148 to 61.836
 
 Clocks
 ======
 
-``clk`` (850 MHz) enters at the north edge. Its insertion delay at SS is
-budgeted at 250 ps from the pin to the tile clock pins and 250 ps inside a
-tile, 500 ps in all. The array's own registers are balanced to the tile
-registers, and the skew in the compute domain is budgeted at 100 ps across
-the hierarchy. The link budgets count from the mean clock arrival at the port
-registers. Balance the chip's clock tree so that the neighbours' registers
-see the same arrival as the array's port registers, using the clock latency
-in the Liberty models.
+``clk`` (850 MHz) and ``reg_clk`` (200 MHz) enter at the north edge. They are
+asynchronous, so declare them as asynchronous clock groups in the chip's
+constraints. Every path between them inside the array passes through a
+synchronized handshake.
 
-``reg_clk`` (200 MHz) also enters at the north edge and reaches only the
-register block.
+The clock insertion below runs from the block's clock pin to the registers.
+Balance the chip's tree so that the neighbours' link registers see the mean
+arrival at the port registers, which the Liberty models also give as the clock
+latency of each arc. The skew budget of the compute domain is 100 ps across
+the hierarchy.
+
+.. list-table:: Clock insertion from the ``fpa_top`` pins (ps)
+   :header-rows: 1
+   :widths: 40 10 16 16 18
+
+   * - Sinks
+     - Corner
+     - Minimum
+     - Mean
+     - Maximum
+   * - ``clk`` to the tile clock pins
+     - SS
+     - 187.1
+     - 192.0
+     - 196.1
+   * - ``clk`` to the tile clock pins
+     - FF
+     - 141.9
+     - 145.0
+     - 147.8
+   * - ``clk`` to the top's registers
+     - SS
+     - 384.1
+     - 400.7
+     - 420.3
+   * - ``clk`` to the top's registers
+     - FF
+     - 243.4
+     - 273.6
+     - 291.9
+   * - ``clk`` to the SRAM clock pins (an estimate)
+     - SS
+     - 446.1
+     - 464.7
+     - 487.7
+   * - ``clk`` to the SRAM clock pins (an estimate)
+     - FF
+     - 293.0
+     - 310.6
+     - 324.9
+   * - ``reg_clk`` to the register block
+     - SS
+     - 68.8
+     - 71.6
+     - 74.6
+   * - ``reg_clk`` to the register block
+     - FF
+     - 42.9
+     - 45.5
+     - 48.1
+
+Inside a tile, ``clk`` reaches the registers 197.1 to 230.7 ps after the
+tile's clock pin at SS (mean 212.3) and 122.6 to 144.4 ps after it at FF (mean
+131.9). A tile register is therefore clocked about 384 to 427 ps after the
+block's ``clk`` pin at SS, in the same range as the top's own registers. The
+insertion figures come from the flow's final clock tree reports. The port
+register means (400.7 ps at SS, 273.6 ps at FF for ``clk``) are the sign-off
+figures.
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the 2 um M9 straps of the top's M8 and
+M9 mesh, one strap of each rail every 6.4 um. Feed them at the chip's bump
+sites only. Each rail has sites on a 100 um pitch, the two rails are offset by
+50 um, and each site lands as points on the M9 straps under a 16 um pad. The
+pattern is centred on the die with a VSS site on the lowest row. The feed
+points that sign-off uses are written from the final layout into
+``signoff/fpa_top.bumps.toml``. If the chip's bump grid falls differently on
+the array, run the IR analysis again, because a VDD site on the lowest row
+gives 20 VDD and 12 VSS sites and VSS then exceeds its share.
+
+Inside, the tiles' M6 supply pins are joined from the top's M7 straps, and the
+SRAMs' M4 pins from M5 straps.
+
+.. list-table:: Power and static IR drop at the sustained workload
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Level
+     - Power (TT)
+     - IR drop limit
+     - IR drop, VDD and VSS
+   * - ``fpa_tile``, alone
+     - 15.3 mW
+     - 0.5%
+     - 0.369% and 0.330%
+   * - ``fpa_top``, tiles and SRAMs included
+     - 195.0 mW (an estimate)
+     - 1.5%
+     - 1.334% and 1.338% (an estimate)
+
+The 2% IR drop limit of each rail is shared between the levels, 1.5% in the
+top and 0.5% in the tiles, and the two levels' drops add. Any drop above the
+bump sites is outside this budget. The top's figures count each tile at the
+power of its own workload run (15.27 mW) and each SRAM at what its Liberty
+view and an allowance of 1.5 mW give, so the SRAM share is an estimate.
+
+Resets
+======
+
+The compute reset ``rst_n`` and the register reset ``reg_rst_n`` are
+asynchronous active-low inputs. The array synchronizes each one in its own
+domain, so you can assert and release them at any time. At power-up, hold both
+low together for at least 4 ``reg_clk`` cycles. A low pulse of two periods of
+the domain's clock always resets that domain.
+
+``rst_n`` must be one net shared by the array and both link neighbours,
+because a compute reset drops the groups in flight and restarts the credit
+count on both sides at once. After ``rst_n`` rises, the array's compute
+flip-flops leave reset at the fourth rising edge of ``clk`` and the tiles' at
+the fifth. The east neighbour must grant its first credit no earlier than
+cycle 8 and must never hold more than 255 credits. The west neighbour waits
+for ``west_ready``, which stays low until the softening value has crossed from
+the register domain. That needs ``reg_clk`` running and ``reg_rst_n`` high.
+
+After ``reg_rst_n`` rises, a register request can be raised in the first
+``reg_clk`` cycle, and it is answered once the register domain is out of
+reset. A reset of one domain alone leaves the other running, as the Resets
+section of the specification describes. The registers, their reset values and
+the order of accesses are in the Register map section of the interface
+document.
+
+Scan
+====
+
+In ``shift`` mode both clocks run at 100 MHz, ``scan_en`` is high, and the
+scan ports have 5 ns on each side. ``scan_en`` also drives the test enable of
+every clock gate, so tie it low in functional mode. ASAP7's scan flip-flop has
+only an inverted output, so the data inverts along each chain.
+
+.. list-table:: Scan chains of ``fpa_top``
+   :header-rows: 1
+   :widths: 20 14 18 48
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Contents
+   * - 2k + c (k = 0 to 11, c = 0, 1)
+     - ``clk``
+     - 2,271
+     - tile k's chains 2c and 2c + 1, each of 1,135 or 1,136 flip-flops
+   * - 24
+     - ``clk``
+     - 1,473
+     - the top's own compute flip-flops
+   * - 25
+     - ``reg_clk``
+     - 142
+     - the register block's flip-flops
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The stitched order is in
+the netlist. Every chain was shifted end to end on both final netlists
+(``scripts/check_scan.py``).
 
 Sign-off status
 ===============
 
-The Status column of the Design review gives every target that is not yet
-met, with its best figure and the run that measured it. Check it before you
-use a view for chip sign-off.
+Both levels pass sign-off in run release-1.0, and no target is open. The
+README lists the known limits of the release.

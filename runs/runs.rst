@@ -207,3 +207,37 @@ sources the run used.
      - 0
      - 12 tiles, 5,504 of SRAMs
      - :doc:`clean_2`
+   * - trim-heads
+     - tile, stale delay buffers taken off the latest clock gate, from the
+       clean-2 placement
+     - 8c95a08
+     - GDS (flow report)
+     - +31.9
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 4,859
+     - :doc:`tile_trim_heads`
+   * - release-1.0 tile
+     - tile, ``make signoff SIGNOFF_FLAGS=--release``
+     - be72aba
+     - GDS, views, SIGNOFF PASS (release)
+     - +22.6
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 4,816
+     - :doc:`release_1_0`
+   * - release-1.0 top
+     - top on the release tile views, same ``make signoff``
+     - be72aba
+     - GDS, views, SIGNOFF PASS (release, after the record was renewed), own checks pass
+     - +102.2
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 12 tiles, 5,504 of SRAMs
+     - :doc:`release_1_0`
