@@ -31,12 +31,19 @@ set outside [at_mean_arrival clk]
 # for up to 60 um from its west pin, hold buffers, setup and uncertainty. The
 # remaining 576 ps carry the channel or a repeated row turn of about 140 um, the
 # 15 ps pin skew and the derate of the unshared clock. Hence 876 ps outside each side.
-# The receiver repairs the hold of every hop, so the minimum input delay is the
-# sender's clock-to-output at FF (34 ps) less 15 ps pin skew and 15 ps unshared derate.
+# The receiver repairs the hold of every hop. Its minimum input delay is the sender's
+# earliest chain output at FF less the pin skew and the derate of the clock branches
+# that the two tiles do not share. In the tile's own report at FF the earliest chain
+# output leaves 38.0 ps after the reference register's clock (tgt_out_data[55] at the
+# 4 fF load above, run release-1.0). At the lightest hop load, the 0.72 fF of the first
+# index of the tile's FF Liberty view, that output is 9.0 ps earlier (154.1 against
+# 163.1 ps). Less the top's 15 ps pin skew and 5 ps for the derate of the row branches
+# (10% of about 45 ps at FF), 9 ps remain. The flat check of every hop and row turn at
+# FF, in both modes, proves the figure on the assembled array.
 set chain_inputs [get_ports {list_in_* tgt_in_* res_in_*}]
 set chain_outputs [get_ports {list_out_* tgt_out_* res_out_*}]
 set_input_delay {*}$outside -max 876 $chain_inputs
-set_input_delay {*}$outside -min 4 $chain_inputs
+set_input_delay {*}$outside -min 9 $chain_inputs
 set_output_delay {*}$outside -max 876 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 

@@ -34,11 +34,12 @@ set_output_delay {*}$outside -max 5000 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # Functional ports
-# The wires are those of the functional mode, so they keep its budgets.
+# The wires and the sending flip-flops are those of the functional mode, so they keep
+# its budgets, the 9 ps minimum of the chain inputs among them.
 set chain_inputs [get_ports {list_in_* tgt_in_* res_in_*}]
 set chain_outputs [get_ports {list_out_* tgt_out_* res_out_*}]
 set_input_delay {*}$outside -max 876 $chain_inputs
-set_input_delay {*}$outside -min 4 $chain_inputs
+set_input_delay {*}$outside -min 9 $chain_inputs
 set_output_delay {*}$outside -max 876 $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 set_input_delay {*}$outside -max 776 [get_ports {cfg_eps2* rst_n}]

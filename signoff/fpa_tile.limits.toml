@@ -30,6 +30,6 @@ min = 1.9995
 max = 2.0005
 
 [[goal]]
-figure = "die_area_um2"            # outline at 58% utilization (56% to 60%) of the frozen netlist, about 4,860 um2 of cells
-min = 8480.0
-max = 9150.0
+figure = "die_area_um2"            # outline at 58% utilization (56% to 60%) of the frozen netlist's placed cells:
+min = 7980.0                       # 4,560 um2 with no hold repair to 4,870 um2 with the repair of release 1.0,
+max = 9150.0                       # over a core of 0.952 of the die

@@ -12,8 +12,10 @@ set_asap7_wire_rc
 set_routing_layers -signal $tile_min_routing_layer-$tile_max_routing_layer
 
 # Legalize
+# Cells keep the orientation of their row. optimize_mirroring flipped a different few cells
+# from one run to the next on the same database (the top's clock tree stage in runs det-a,
+# det-b and release-1.0), and the layouts then parted at global route.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 

@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 source flow/common/reports.tcl
 source flow/common/backend.tcl
 source flow/common/clock_tree.tcl
+source flow/common/scan_restitch.tcl
 source flow/tile/settings.tcl
 set build $::env(DESIGN_BUILD)
 set corners {SS FF}
@@ -80,6 +81,17 @@ detailed_placement
 # against the 250 ps budget). Locked, the tree stays where it was balanced.
 puts "clock tree: [lock_clock_cells] clock cells locked"
 report_clock_tree $build/reports/4_cts_tree_built.rpt $corners
+
+# Restitch the scan chains along the leaves
+# Stitched by location before the tree, 2,336 of the 4,542 scan hops joined two leaves,
+# and the hops took 1,187 of the 3,034 hold buffers of release 1.0 (hold breakdown of
+# run release-1.0). Grouped by leaf, each chain changes leaf only between groups.
+set chains {}
+for {set chain 0} {$chain < $tile_scan_chains} {incr chain} {
+  lappend chains $chain
+}
+lassign [scan_restitch_by_leaf $chains scan_in scan_out] before after
+puts "scan: hops between leaves $before before restitching, $after after"
 
 # Read the constraints against the built tree
 set ::clock_tree_built 1

@@ -15,8 +15,10 @@ set_routing_layers -signal $top_min_routing_layer-$top_max_routing_layer \
   -clock $top_min_clock_layer-$top_max_routing_layer
 
 # Legalize
+# Cells keep the orientation of their row. optimize_mirroring flipped a different few cells
+# from one run to the next on the same database (the top's clock tree stage in runs det-a,
+# det-b and release-1.0), and the layouts then parted at global route.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 write_db $build/3_place.odb

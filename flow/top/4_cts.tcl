@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 source flow/common/reports.tcl
 source flow/common/backend.tcl
 source flow/common/clock_tree.tcl
+source flow/common/scan_restitch.tcl
 source flow/top/settings.tcl
 source flow/top/queries.tcl
 source flow/top/reports.tcl
@@ -245,6 +246,12 @@ detailed_placement
 estimate_parasitics -placement
 report_top_clock_tree $build/reports/4_cts_tree_built.rpt $corners
 
+# Restitch the top's own scan chains along the leaves
+# Stitched by location before the tree, the hops between leaves took 1,133 of the top's
+# 3,241 hold buffers of release 1.0 (hold breakdown of run release-1.0).
+lassign [scan_restitch_by_leaf [dict values $top_scan_chains] scan_in scan_out] before after
+puts "scan: hops between leaves $before before restitching, $after after"
+
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
@@ -288,8 +295,10 @@ repair_timing -setup -hold -setup_margin $top_setup_margin -hold_margin $top_hol
 puts "repair: [expr {[count_insts hold*] - $hold_before}] hold buffers inserted"
 
 # Legalize
+# Cells keep the orientation of their row. optimize_mirroring flipped a different few cells
+# from one run to the next on the same database (the top's clock tree stage in runs det-a,
+# det-b and release-1.0), and the layouts then parted at global route.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies

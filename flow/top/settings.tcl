@@ -69,9 +69,14 @@ set top_leaf_delay_limit 10
 set top_cluster_diameter 20
 set top_leaf_max_wire 60.0
 set top_setup_margin 5
-# Repaired with 10 ps, the east_data outputs read -3.8 ps of hold at FF once extracted
-# (run top-open).
-set top_hold_margin 20
+# Hold margin of the repair after the tree and at global route, in ps. The 20 ps of
+# release 1.0 date from before the post-route ECO stage (repaired with 10 ps, the east_data
+# outputs read -3.8 ps at FF once extracted, run top-open). Since then the stage repairs on
+# the extracted layout whatever falls under 5 ps. At release 1.0 the worst hold at FF went
+# from 16.8 ps at global route to 11.7 ps extracted (5.1 ps), and in the clean rebuild of
+# 9acd729 the east_data outputs ended at 1.5 ps. A margin of 12 ps leaves the ECO stage
+# at most a few endpoints.
+set top_hold_margin 12
 
 # Bumps
 # Each rail has a bump every 100 um in x and y, and the VSS bumps sit 50 um off the VDD
