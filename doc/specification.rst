@@ -806,10 +806,13 @@ A hop from tile to tile is a wire between two flip-flops, so its hold check
 compares two events of one clock edge and no change of period repairs it
 (Clocking, propagation delay and the meaning of time, Deriving the hold
 inequality). The minimum input delay of a tile's chain inputs is the
-neighbour's clock-to-output at FF less 15 ps of pin skew and less the 5%
-derate on the unshared clock path, about 30 ps in all. Each hop's hold is then
-repaired inside the receiving tile, and no hold buffer falls into the
-channels. A flat hold run at FF checks every hop.
+neighbour's earliest chain output at FF, from the tile's own timing at the
+lightest hop load, less 15 ps of pin skew and less the derate of the clock
+branches that the two tiles do not share. From release 1.0's tile that is 9 ps
+after the reference register's clock (38.0 ps at the 4 fF load, 9.0 ps less at
+0.72 fF, less 15 and 5 ps). Each hop's hold is then repaired inside the
+receiving tile, and no hold buffer falls into the channels. A flat hold run at
+FF, in both modes, checks every hop and row turn.
 
 The port budgets of both levels are in the Interface section.
 
@@ -820,7 +823,11 @@ Scan flip-flops are swapped in and the chains stitched by the project's own
 OpenDB script, because the flow's scan commands fail on ASAP7. In ``shift``
 mode both clocks run at 100 MHz and ``scan_en`` opens every clock gate through
 its test enable. The two clock domains never share a chain, so no lockup latch
-is needed. No chain ends on a synchronizer's first stage.
+is needed. No chain ends on a synchronizer's first stage. The chains are
+stitched by location after global placement and restitched once the clock tree
+is built: each chain keeps its flip-flops and its ends, and goes through the
+flip-flops of one clock leaf before it moves to the nearest next leaf, so that
+few hops join two leaves and need hold repair.
 
 A tile has four chains (``scan_in[3:0]``, ``scan_out[3:0]``) that begin and end
 on its north edge. The top joins them in pairs.

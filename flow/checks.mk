@@ -6,7 +6,7 @@ CHECK_TILE_DB ?= build/fpa_tile/6_final.odb
 CHECK_TOP_DB ?= build/fpa_top/6_final.odb
 CHECK_SIGNOFF ?= build/signoff
 
-.PHONY: own-checks check-scan check-flat-timing check-metrics check-reset-x check-reset-x-netlist
+.PHONY: own-checks check-scan check-flat-timing check-metrics check-reset-x check-reset-x-netlist hold-breakdown
 
 # Four-state reset on the RTL, and on the final netlists
 CHECK_TILE_NETLIST ?= build/fpa_tile/6_final.v
@@ -37,10 +37,25 @@ check-flat-timing:
 check-metrics:
 	$(PYTHON) scripts/check_metrics.py --tile $(CHECK_TILE_DB) --top $(CHECK_TOP_DB)
 
+# Hold-repair cells by endpoint class, on the final layouts and their extraction at FF
+CHECK_TILE_VIEWS ?= build/fpa_tile/views
+HOLD_BREAKDOWN = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit scripts/hold_breakdown.tcl
+
+hold-breakdown:
+	@mkdir -p $(CHECKS_BUILD)/hold
+	LEVEL=tile DB=$(CHECK_TILE_DB) SPEF=$(CHECK_TILE_DB:.odb=.spef) SDC=constraints/fpa_tile.func.sdc \
+	  REPORT=$(CHECKS_BUILD)/hold/tile.rpt $(HOLD_BREAKDOWN) > $(CHECKS_BUILD)/hold/tile.log 2>&1 \
+	  || { tail -5 $(CHECKS_BUILD)/hold/tile.log; exit 1; }
+	LEVEL=top DB=$(CHECK_TOP_DB) SPEF=$(CHECK_TOP_DB:.odb=.spef) SDC=constraints/fpa_top.func.sdc \
+	  TILE_SLOW_LIB=$(CHECK_TILE_VIEWS)/fpa_tile_ss.lib TILE_TYPICAL_LIB=$(CHECK_TILE_VIEWS)/fpa_tile_tt.lib \
+	  TILE_FAST_LIB=$(CHECK_TILE_VIEWS)/fpa_tile_ff.lib REPORT=$(CHECKS_BUILD)/hold/top.rpt \
+	  $(HOLD_BREAKDOWN) > $(CHECKS_BUILD)/hold/top.log 2>&1 || { tail -5 $(CHECKS_BUILD)/hold/top.log; exit 1; }
+	@cat $(CHECKS_BUILD)/hold/tile.rpt $(CHECKS_BUILD)/hold/top.rpt
+
 # Run every check even after a failure, so that one run reports them all.
 own-checks:
 	@failed=""; \
-	for target in check-reset-x check-reset-x-netlist check-scan check-flat-timing check-metrics; do \
+	for target in check-reset-x check-reset-x-netlist check-scan check-flat-timing check-metrics hold-breakdown; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \

@@ -21,7 +21,7 @@ BAD_MISSING = $(BAD_BUILD)/missing/none
 BAD_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 .PHONY: own-checks-bad check-tile-floorplan-bad check-top-floorplan-bad check-metrics-bad \
-  check-scan-bad check-reset-x-bad check-flat-timing-bad
+  check-scan-bad check-reset-x-bad check-flat-timing-bad hold-breakdown-bad
 
 # $(call bad_need,FILES) stops when a good input is missing. The good inputs are
 # never prerequisites, because make would then start the flow to build them.
@@ -186,11 +186,24 @@ check-flat-timing-bad:
 	  --top-spef '$(BAD_BUILD)/flat/top_{corner}.spef' --tile-spef '$(BAD_BUILD)/flat/tile_{corner}.spef' \
 	  --build $(BAD_BUILD)/flat/timeout)
 
+# Hold breakdown
+# A layout before the tree holds no hold-repair cell, and a level that is neither
+# stops the script.
+hold-breakdown-bad:
+	$(call bad_need,$(BAD_TILE_DB))
+	@mkdir -p $(BAD_BUILD)/hold
+	$(call bad_check,hold-none,no hold-repair cell,\
+	  env LEVEL=tile DB=$(BAD_TILE_DB) SPEF=$(BAD_MISSING).spef SDC=constraints/fpa_tile.func.sdc \
+	  REPORT=$(BAD_BUILD)/hold/none.rpt $(OPENROAD) -no_init -no_splash -exit scripts/hold_breakdown.tcl)
+	$(call bad_check,hold-level,LEVEL is tile or top,\
+	  env LEVEL=chip DB=$(BAD_TILE_DB) SPEF=$(BAD_MISSING).spef SDC=constraints/fpa_tile.func.sdc \
+	  REPORT=$(BAD_BUILD)/hold/level.rpt $(OPENROAD) -no_init -no_splash -exit scripts/hold_breakdown.tcl)
+
 # Run every target even after a failure, so that one run reports them all.
 own-checks-bad:
 	@failed=""; start=$$(date +%s); \
 	for target in check-tile-floorplan-bad check-top-floorplan-bad check-metrics-bad check-reset-x-bad \
-	    check-scan-bad check-flat-timing-bad; do \
+	    check-scan-bad check-flat-timing-bad hold-breakdown-bad; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	echo "own-checks-bad: $$(( $$(date +%s) - start )) s"; \

@@ -33,6 +33,13 @@ if {$level eq "top"} {
   error "hold breakdown: LEVEL is tile or top, not $level"
 }
 read_db $::env(DB)
+set repair_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  incr repair_cells [string match hold* [$inst getName]]
+}
+if {$repair_cells == 0} {
+  error "hold breakdown: no hold-repair cell in $::env(DB)"
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef $::env(SPEF)
@@ -192,9 +199,6 @@ foreach inst [$block getInsts] {
   }
   incr cells($best)
   set delay($best) [expr {$delay($best) + [arc_delay $inst]}]
-}
-if {$total == 0} {
-  error "hold breakdown: no hold-repair cell in $::env(DB)"
 }
 
 set channel [open $::env(REPORT) w]
