@@ -20,7 +20,7 @@ sdc = ["constraints/fpa_tile.shift.sdc"]
 # and unshared derate (Agnomen-FPA design review, R8).
 [[timing.port]]
 name = ["*"]
-input_ns = [0.004, 0.588]
+input_ns = [0.009, 0.588]
 output_ns = [0.0, 0.876]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4

@@ -44,6 +44,21 @@ proc set_asap7_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 }
 
+# Repair timing with the LVT delay cells free
+# The platform's *xp* pattern bars the HB delay cells along with the weak gates. At FF
+# a BUFx2 adds about 14 ps and an HB4xp67 about 34 ps for 1.4 times the area, so a
+# hold miss of 50 ps takes two cells in place of four. They are freed only while
+# timing is repaired, so that slew repair never picks them, and only in LVT, so that
+# the SLVT share stays put.
+set asap7_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_timing_with_delay_cells {args} {
+  global asap7_delay_cells
+  unset_dont_use [get_lib_cells $asap7_delay_cells]
+  repair_timing {*}$args
+  set_dont_use [get_lib_cells $asap7_delay_cells]
+}
+
 proc set_asap7_wire_rc {} {
   global asap7_dir
   source $asap7_dir/setRC.tcl

@@ -63,7 +63,7 @@ proc eco_repair {build hold_margin fillers route_args} {
   # extracted from the routes themselves.
   repair_design -slew_margin 10 -cap_margin 10
   set hold_before [count_insts hold*]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  repair_timing_with_delay_cells -hold -hold_margin $hold_margin -setup_margin 0 -verbose
   if {[eco_worst_slack max] < 0.0} {
     repair_timing -setup -setup_margin 0 -verbose
   }

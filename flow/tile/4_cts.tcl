@@ -105,7 +105,7 @@ read_sdc $::env(DESIGN_SDC)
 estimate_parasitics -placement
 report_corner_slack $build/reports/4_cts_pre_repair.rpt $corners
 set hold_before [count_insts hold*]
-repair_timing -setup -hold -setup_margin 5 -hold_margin $tile_hold_margin -verbose
+repair_timing_with_delay_cells -setup -hold -setup_margin 5 -hold_margin $tile_hold_margin -verbose
 puts "repair: [expr {[count_insts hold*] - $hold_before}] hold buffers inserted"
 
 # Legalize

@@ -41,7 +41,7 @@ set route_cap_margin 20
 set hold_before [count_insts hold*]
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -hold -setup_margin 5 -hold_margin $tile_hold_margin -verbose
+repair_timing_with_delay_cells -setup -hold -setup_margin 5 -hold_margin $tile_hold_margin -verbose
 puts "repair: [expr {[count_insts hold*] - $hold_before}] hold buffers inserted"
 detailed_placement
 check_placement -verbose
@@ -52,7 +52,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_con
 # that left two paths at -2.7 ps of hold at FF (run t6-keep).
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin $tile_hold_margin -verbose
+repair_timing_with_delay_cells -hold -hold_margin $tile_hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_repair.rpt

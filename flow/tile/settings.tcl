@@ -2,17 +2,17 @@
 
 # Floorplan
 # The outline is sized at 58% utilization of the final cells: the synthesized cells and
-# the scan flip-flops, grown by what the tree and the repairs add. At release 1.0 the final
-# cells were 8.2% over the synthesized and scan cells (4,859 against 4,491 um2, 56.9% of
-# the core), 3,034 of their cells hold buffers. With the scan chains restitched along the
-# leaves and the derived chain-input minimum, about 1,100 of those go (1,187 took the scan
-# hops), 80 um2, which leaves a growth of 6.4%.
+# the scan flip-flops, grown by what the tree and the repairs add. With the chains
+# restitched along the leaves and the derived chain-input minimum, the cells grew 6.3% by
+# global route, 1,846 of them BUFx2 hold buffers (135 um2, run r11a). Hold repair with
+# the delay cells needs about 850 HB4xp67 for the same delay (87 um2), so the repair
+# allowance is 3.3%.
 set tile_utilization 0.58
 set tile_utilization_tolerance 0.02
 set tile_aspect 2.0
 set tile_aspect_tolerance 0.0005
 set tile_tree_allowance 0.02
-set tile_repair_allowance 0.044
+set tile_repair_allowance 0.033
 set tile_core_margin 1.08
 set tile_width_step 0.27
 

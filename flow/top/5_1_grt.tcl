@@ -50,7 +50,7 @@ set route_cap_margin 20
 set hold_before [count_insts hold*]
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -hold -setup_margin $top_setup_margin -hold_margin $top_hold_margin -verbose
+repair_timing_with_delay_cells -setup -hold -setup_margin $top_setup_margin -hold_margin $top_hold_margin -verbose
 puts "repair: [expr {[count_insts hold*] - $hold_before}] hold buffers inserted"
 detailed_placement
 check_placement -verbose
