@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``f96f4fd`` (tag ``1.0``). Its sources are those of
+Release 1.0 is commit ``f96f4fd``, which carries no tag. Its sources are those of
 commit ``be72aba``, from which ``make signoff SIGNOFF_FLAGS=--release`` was run
 once in a clean checkout with an empty ``build/`` and 6 threads. The release
 commit differs from ``be72aba`` only in ``runs/signoff.csv``, the recorded

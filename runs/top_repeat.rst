@@ -67,6 +67,27 @@ placement are the same), so the folder does not change a layout.
 Fix
 ---
 
-Commit ``41cbf54`` runs no ``optimize_mirroring``: cells keep the orientation of
-their row. Two builds of one commit from clean checkouts, in separate folders, are
-then compared stage by stage; the result is in the release 1.1 record.
+Commit ``41cbf54`` runs no ``optimize_mirroring``, so cells keep the orientation
+of their row.
+
+Two builds of one commit
+------------------------
+
+Runs r11a and r11b built both levels of commit ``31562e4`` (whose flow is that
+of ``41cbf54``) with ``make views`` at 6 threads, each from a clean clone in a
+folder of its own (``agnomen-fpa`` and ``fpa-second``) with an empty build
+folder, side by side on one machine. ``scripts/compare_builds.py`` then
+compared every stage report and the final DEF of both levels::
+
+   compare_builds: fpa_top/reports/5_1_grt_timing.rpt: same
+   compare_builds: fpa_top/reports/6_final_timing.rpt: same
+   compare_builds: 46 files compared, 0 differ or are missing
+
+The final netlists, LEFs, SDCs and Liberty views of both levels are the same
+bytes. The SPEF files differ only in their ``*DATE`` line, and the GDS files
+only in the time stamps that the writer puts in, which were not compared
+further. Both builds end with the top at +65.0 ps of setup at SS and +4.8 ps
+of hold at SS, +6.5 ps at FF, in the flow's final report, and 1,929 hold
+buffers in the top.
+
+Not checked: builds on another host, and at a thread count other than 6.
