@@ -119,10 +119,10 @@ script that gives each figure.
        top's root to the tile clock pins.
      - clock-tree runs (``flow/tile/4_cts.tcl``, ``flow/top/4_cts.tcl``),
        skew and port paths in ``scripts/check_flat_timing.py``
-     - passes. In run release-1.0 the tile's registers are clocked 197.1 to
-       230.7 ps after its clock pin at SS (mean 212.3 ps), and the top reaches
-       the tile pins at 187.1 to 196.1 ps. ``scripts/check_flat_timing.py``
-       measures 60.5 ps of skew at SS and 48.5 ps at FF across both levels.
+     - passes. In run release-1.1 the tile's registers are clocked 196.8 to
+       225.9 ps after its clock pin at SS (mean 213.4 ps), and the top reaches
+       the tile pins at 187.5 to 194.5 ps. ``scripts/check_flat_timing.py``
+       measures 47.3 ps of skew at SS and 49.0 ps at FF across both levels.
    * - R8
      - With the chain-input minimum delay set to the neighbour's
        clock-to-output alone, the tile sees +10 ps of hold slack and adds no
@@ -136,10 +136,13 @@ script that gives each figure.
      - hold at FF across the hierarchy in ``scripts/check_flat_timing.py``,
        hold buffers in the channels in ``scripts/check_metrics.py`` (must be
        0)
-     - passes. In run release-1.0, ``scripts/check_flat_timing.py`` finds
-       every hop and row turn of the three chains within setup (worst +623.2
-       ps) and hold (worst +40.9 ps), and ``scripts/check_metrics.py`` counts
-       none of the top's 3,241 hold buffers in the channels.
+     - passes. The minimum is now 9 ps, derived from release 1.0's own tile
+       at the lightest hop load. In run release-1.1,
+       ``scripts/check_flat_timing.py`` finds every hop and row turn of the
+       three chains within setup (worst +668.1 ps) and hold at FF (worst +34.8
+       ps in the functional mode, and +0.8 ps over every path of the shift
+       mode), and ``scripts/check_metrics.py`` counts none of the top's 717
+       hold-repair cells in the channels.
    * - R9
      - ``SDFHx1`` at SS has 68 to 85 ps of clock-to-output and 25 to 33 ps of
        setup, and the derate on data and both clock paths takes about 65 ps.
@@ -153,8 +156,8 @@ script that gives each figure.
      - tile clock-tree and global-route runs at SS with scan flip-flops,
        clock gates, derates and uncertainty (``flow/tile/4_cts.tcl``,
        ``flow/tile/5_1_grt.tcl``), then the tile sign-off run
-     - passes. The tile's sign-off run of release-1.0 meets setup at SS by
-       +22.6 ps, and flat timing across both levels by +60.2 ps.
+     - passes. The tile's sign-off run of release-1.1 meets setup at SS by
+       +49.4 ps, and flat timing across both levels by +49.4 ps.
    * - R10
      - The SRAM Liberty gives 1.345 pJ per clock edge. An ungated macro at
        850 MHz draws 2.42 mW against the 1.5 mW counted, 9.7 mW for four
@@ -164,8 +167,8 @@ script that gives each figure.
        wrapper.
      - the top's power run in sign-off with the activity of
        ``fpa_top_tb +test=workload``, and its IR run at that power
-     - passes. The top's sign-off power and IR runs (release-1.0) use the
-       workload's activity, and the drop is 1.334% on VDD and 1.338% on VSS
+     - passes. The top's sign-off power and IR runs (release-1.1) use the
+       workload's activity, and the drop is 1.246% on VDD and 1.294% on VSS
        against 1.5%.
    * - C1
      - A short compute reset clears the active and held softening values. A
@@ -202,8 +205,8 @@ script that gives each figure.
        power of the sustained workload, and the top grid is sized from that
        estimate.
      - the top's IR run in sign-off, with tile currents
-     - passes. Sign-off loads each tile with its own run's power (15.3 mW,
-       release-1.0) and reads 1.334% and 1.338%. The flow's own
+     - passes. Sign-off loads each tile with its own run's power (14.2 mW,
+       release-1.1) and reads 1.246% and 1.294%. The flow's own
        ``flow/top/6_ir.tcl`` gives M8 and M9 the resistance of M7 and reads
        far more, so sign-off is the judge.
    * - D1

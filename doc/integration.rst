@@ -2,15 +2,15 @@
 Integration notes
 =================
 
-The array is handed over as the hard macro ``fpa_top``, 355.32 x 433.08 um. It
-contains twelve placed copies of the hard macro ``fpa_tile`` (66.96 x
-133.92 um) and four ``fakeram_256x128`` SRAMs. The tree walker abuts its west
+The array is handed over as the hard macro ``fpa_top``, 348.516 x 421.200 um. It
+contains twelve placed copies of the hard macro ``fpa_tile`` (65.34 x
+130.68 um) and four ``fakeram_256x128`` SRAMs. The tree walker abuts its west
 edge and result writeback abuts its east edge. The register port, both clocks,
 both resets and scan use the north edge. You place ``fpa_top`` as one block.
 ``fpa_tile`` is handed over as well, because the top's views refer to it.
 
-Unless a row names another run, every figure here comes from run release-1.0
-(``runs/release_1_0.rst``). Figures that rest on the typical-only SRAM model
+Unless a row names another run, every figure here comes from run release-1.1
+(``runs/release_1_1.rst``). Figures that rest on the typical-only SRAM model
 or on an abstract are marked as estimates.
 
 Hand-off views
@@ -70,32 +70,32 @@ because the results leave the snake there.
      - west
      - M4
      - 132
-     - y = 71.868 to 84.444
+     - y = 59.964 to 72.540
    * - ``east_valid``, ``east_last``, ``east_data``, ``east_credit``
      - east
      - M4
      - 131
-     - y = 289.308 to 310.620
+     - y = 280.668 to 302.076
    * - ``reg_*``, ``reg_clk``, ``reg_rst_n``
      - north
      - M5
      - 81
-     - x = 30.204 to 40.764
+     - x = 27.228 to 40.764
    * - ``clk``
      - north
      - M5
      - 1
-     - x = 192.924
+     - x = 189.468
    * - ``rst_n``
      - north
      - M5
      - 1
-     - x = 43.068
+     - x = 42.972
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - north
      - M5
      - 53
-     - x = 42.780 to 339.132
+     - x = 42.780 to 332.316
 
 The link neighbours must abut so that each link is a short wire between
 flip-flops. Their link pins should face the ranges above, because the budgets
@@ -140,7 +140,7 @@ The neighbour drives each input from a flip-flop within its input budget and
 captures each output with its output budget left. Every port and its protocol
 is given in the Interface section of the interface document.
 
-Inside ``fpa_top`` the tiles stand in three rows of four, 8.64 to 9.50 um
+Inside ``fpa_top`` the tiles stand in three rows of four, 7.56 to 9.40 um
 apart, and each tile's west and east chain pins abut the channel to the next
 tile. The tile's own pins, for reference:
 
@@ -159,16 +159,16 @@ tile. The tile's own pins, for reference:
    * - ``list_in_*``, ``list_out_*``
      - west, east
      - M4
-     - y = 50.076 to 68.652
+     - y = 48.444 to 67.020
    * - ``tgt_in_*``, ``tgt_out_*``
      - west, east
      - M4
-     - y = 68.796 to 83.772
+     - y = 67.164 to 82.140
    * - ``clk``, ``rst_n``, ``cfg_eps2``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - north
      - M5
-     - x = 5.148 to 61.836
+     - x = 5.052 to 60.348
 
 Clocks
 ======
@@ -195,51 +195,51 @@ the hierarchy.
      - Maximum
    * - ``clk`` to the tile clock pins
      - SS
-     - 187.1
-     - 192.0
-     - 196.1
+     - 187.5
+     - 191.1
+     - 194.5
    * - ``clk`` to the tile clock pins
      - FF
-     - 141.9
-     - 145.0
-     - 147.8
+     - 142.2
+     - 144.0
+     - 146.5
    * - ``clk`` to the top's registers
      - SS
-     - 384.1
-     - 400.7
-     - 420.3
+     - 380.2
+     - 395.5
+     - 408.7
    * - ``clk`` to the top's registers
      - FF
-     - 243.4
-     - 273.6
-     - 291.9
+     - 244.1
+     - 273.2
+     - 293.1
    * - ``clk`` to the SRAM clock pins (an estimate)
      - SS
-     - 446.1
-     - 464.7
-     - 487.7
+     - 446.8
+     - 456.9
+     - 470.4
    * - ``clk`` to the SRAM clock pins (an estimate)
      - FF
-     - 293.0
-     - 310.6
-     - 324.9
+     - 299.7
+     - 304.2
+     - 312.1
    * - ``reg_clk`` to the register block
      - SS
-     - 68.8
-     - 71.6
-     - 74.6
+     - 66.9
+     - 70.9
+     - 74.1
    * - ``reg_clk`` to the register block
      - FF
-     - 42.9
-     - 45.5
-     - 48.1
+     - 40.7
+     - 45.1
+     - 48.4
 
-Inside a tile, ``clk`` reaches the registers 197.1 to 230.7 ps after the
-tile's clock pin at SS (mean 212.3) and 122.6 to 144.4 ps after it at FF (mean
-131.9). A tile register is therefore clocked about 384 to 427 ps after the
+Inside a tile, ``clk`` reaches the registers 196.8 to 225.9 ps after the
+tile's clock pin at SS (mean 213.4) and 121.7 to 139.3 ps after it at FF (mean
+132.0). A tile register is therefore clocked about 384 to 420 ps after the
 block's ``clk`` pin at SS, in the same range as the top's own registers. The
 insertion figures come from the flow's final clock tree reports. The port
-register means (400.7 ps at SS, 273.6 ps at FF for ``clk``) are the sign-off
+register means (395.5 ps at SS, 273.2 ps at FF for ``clk``) are the sign-off
 figures.
 
 Power
@@ -267,18 +267,18 @@ SRAMs' M4 pins from M5 straps.
      - IR drop limit
      - IR drop, VDD and VSS
    * - ``fpa_tile``, alone
-     - 15.3 mW
+     - 14.2 mW
      - 0.5%
-     - 0.369% and 0.330%
+     - 0.317% and 0.308%
    * - ``fpa_top``, tiles and SRAMs included
-     - 195.0 mW (an estimate)
+     - 182.5 mW (an estimate)
      - 1.5%
-     - 1.334% and 1.338% (an estimate)
+     - 1.246% and 1.294% (an estimate)
 
 The 2% IR drop limit of each rail is shared between the levels, 1.5% in the
 top and 0.5% in the tiles, and the two levels' drops add. Any drop above the
 bump sites is outside this budget. The top's figures count each tile at the
-power of its own workload run (15.27 mW) and each SRAM at what its Liberty
+power of its own workload run (14.22 mW) and each SRAM at what its Liberty
 view and an allowance of 1.5 mW give, so the SRAM share is an estimate.
 
 Resets
@@ -342,5 +342,5 @@ the netlist. Every chain was shifted end to end on both final netlists
 Sign-off status
 ===============
 
-Both levels pass sign-off in run release-1.0, and no target is open. The
+Both levels pass sign-off in run release-1.1, and no target is open. The
 README lists the known limits of the release.

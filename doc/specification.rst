@@ -638,14 +638,20 @@ Tile outline
 
 The tile is a rectangle of width W and height 2W, with its west and east edges
 the long ones. The synthesized cells take 4,160 um², and swapping the 4,542
-flip-flops for ``SDFHx1`` adds 331 um². With 2% for the clock tree and 8% for
-timing repair, 4,940 um² is planned, and at 58% utilization the core needs
-8,517 um². The core is the die less a 1.08 um margin on every side, so
-(W - 2.16)(2W - 2.16) = 8,517 um² gives W = 66.88 um. W is rounded to a whole
+flip-flops for ``SDFHx1`` adds 331 um². With 2% for the clock tree and 3.3% for
+timing repair, 4,729 um² is planned, and at 58% utilization the core needs
+8,154 um². The core is the die less a 1.08 um margin on every side, so
+(W - 2.16)(2W - 2.16) = 8,154 um² gives W = 65.47 um. W is rounded to a whole
 number of rows (0.27 um), which keeps both sides on the row and site grids and
-the aspect at exactly 2. The tile is 66.96 by 133.92 um (248 by 496 rows), at
-57.9% planned core utilization. Placed, before the clock tree and repair, its
-cells fill 52.96% of the core.
+the aspect at exactly 2. The tile is 65.34 by 130.68 um (242 by 484 rows), at
+58.2% planned core utilization. Placed, before the clock tree and repair, its
+cells fill 55.69% of the core, and the final cells 57.76% (run x2).
+
+The repair allowance follows the hold repair that remains once the scan chains
+follow the clock leaves and the hold repair uses delay cells. In run r11a, with
+``BUFx2`` hold buffers, the cells grew 6.3% from the synthesized and scan cells
+to global route. The 540 ``HB4xp67`` cells of run x2 take 55 um² against the
+135 um² of r11a's 1,846 buffers.
 
 The register file sits across the middle of the tile. The pipeline head
 (subtractors, rounding, squares and sums) lies above it on the west side. The
@@ -690,8 +696,8 @@ The channels between tiles are at most 10 um wide and carry the broadcast of
 ``cfg_eps2``, ``rst_n`` and ``scan_en`` besides the chain hops. The tiles stand
 on a grid of 0.432 um by 2.16 um that the rows, the sites and the M4 and M5
 tracks share. Each pitch is the largest grid step that keeps its channel at
-or below 9.6 um, which makes the channels 9.504 um between columns and
-8.64 um between rows. A turn carries the 373 chain wires one row pitch north.
+or below 9.6 um, which makes the channels 9.396 um between columns and
+7.56 um between rows. A turn carries the 373 chain wires one row pitch north.
 In the
 14 um east strip the M3, M5 and M7 tracks number 388, 291 and 218, so the turn
 uses 42% of them. Repeaters in the strip drive it within one cycle.
@@ -702,15 +708,10 @@ the height of T0, ``east_*`` leave on the east edge at the height of T11, and
 the register port, clocks, resets and scan use the north edge. The top routes
 on M1 to M7 and keeps M8 and M9 for power.
 
-The tile array takes 4 x 66.96 + 3 x 9.504 = 296.4 um by 3 x 133.92 + 2 x
-8.64 = 419.0 um. A west strip of 40.6 um for the SRAM column, the controller
-and the turn, the east strip, a 9.6 um strip above row 2 and a 2.16 um core
-margin bring the top to 355.3 by 433.1 um.
-
-Note that the present top layout still holds the earlier 69.93 by 139.86 um
-tile (P = 13). Its channels are 9.558 and 9.18 um, and its die is 367.362 by
-451.980 um. It will shrink to the figures above when it is rebuilt around the
-current tile.
+The tile array takes 4 x 65.34 + 3 x 9.396 = 289.5 um by 3 x 130.68 + 2 x
+7.56 = 407.2 um. With the west strip for the SRAM column, the controller and
+the turn, the east strip, the strip above row 2 and the core margin, the top
+is 348.516 by 421.200 um.
 
 Clock and power
 ===============
@@ -813,6 +814,11 @@ after the reference register's clock (38.0 ps at the 4 fF load, 9.0 ps less at
 0.72 fF, less 15 and 5 ps). Each hop's hold is then repaired inside the
 receiving tile, and no hold buffer falls into the channels. A flat hold run at
 FF, in both modes, checks every hop and row turn.
+
+Hold is repaired with the LVT delay cells ``HB1xp67`` to ``HB4xp67``, which the
+flow frees only while it repairs timing. At FF an ``HB4xp67`` adds about 34 ps
+against 14 ps for a ``BUFx2``, at 1.4 times the area, so a chain input needs
+one cell where it needed four or five.
 
 The port budgets of both levels are in the Interface section.
 

@@ -379,6 +379,25 @@ placed one (20:41) and comes from an earlier tile run. It was not used for the
 metrics runs, where the good input must pass the item under test. The scan
 check passes every item on the tile's clock-tree database as well.
 
+Hold-repair breakdown and build comparison
+------------------------------------------
+
+``make hold-breakdown-bad`` ran on run x2's placed tile (``3_place.odb``),
+which holds no hold-repair cell, and on a level name that is neither tile nor
+top. Both failed as they should::
+
+   checks-bad: hold-none: exit 1 as expected
+   Error: hold_breakdown.tcl, 34 hold breakdown: LEVEL is tile or top, not chip
+   checks-bad: hold-level: exit 1 as expected
+
+``scripts/compare_builds.py`` was run on two builds of different commits (the
+tops of r11a and x2) and on two empty build folders. The first exited 1 and
+named the first differing line of each file, starting with the die area of the
+final DEF. The second exited 2::
+
+   compare_builds: fpa_top/6_final.def: differs at line 4: 'DIEAREA ( 0 0 ) ( 350352 426600 ) ;' against 'DIEAREA ( 0 0 ) ( 348516 421200 ) ;'
+   compare_builds: nothing to compare
+
 Not run or not covered
 ----------------------
 
@@ -399,6 +418,8 @@ Not run or not covered
   block pins, chain clocks and routing layers (top floorplan), top SLVT share
   and hold buffers in channels (metrics), the north edge and the chain count
   (scan), and the reset check on a netlist (``--netlist``).
+* ``hold_breakdown.tcl`` has no bad input for a repair chain that reaches no
+  pin or a cell whose delay is unknown.
 * ``check_tile_floorplan.py`` traces the chains through SI only, so an open SE
   pin passes it. The scan shift simulation catches that case
   (``scan-tile-shift``).

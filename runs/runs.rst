@@ -241,3 +241,47 @@ sources the run used.
      - 0
      - 12 tiles, 5,504 of SRAMs
      - :doc:`release_1_0`
+   * - r11a tile, r11b tile
+     - tile, two clean clones side by side
+     - 31562e4
+     - GDS, views (flow report)
+     - +66.5
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 4,775 (global route, with taps)
+     - :doc:`release_1_1`, :doc:`top_repeat`
+   * - r11a top, r11b top
+     - top on each clone's own tile views
+     - 31562e4
+     - GDS, views (flow report); same reports and DEF in both clones
+     - +65.0
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 12 tiles, 5,504 of SRAMs
+     - :doc:`release_1_1`, :doc:`top_repeat`
+   * - x2 tile
+     - tile, delay cells for hold repair
+     - f4c7e25
+     - GDS, views, SIGNOFF PASS (not release), figures recorded
+     - +49.4
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 4,648
+     - :doc:`release_1_1`
+   * - x2 top
+     - top on x2's tile views
+     - f4c7e25
+     - GDS, views, SIGNOFF PASS (not release), figures recorded without ``drc`` first, own checks pass
+     - +104.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 12 tiles, 5,504 of SRAMs
+     - :doc:`release_1_1`

@@ -12,7 +12,7 @@ a register block on its own 200 MHz clock. While a list streams, the array
 performs 12 interactions per cycle, bit for bit as the reference model in
 `model/` computes them.
 
-<img src="runs/images/top_release_1_0.png" width="260" alt="Routed fpa_top of release 1.0 with its twelve tiles">
+<img src="runs/images/top_release_1_1.png" width="260" alt="Routed fpa_top of release 1.1 with its twelve tiles">
 
 The specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`, the rounding of every step in `doc/arithmetic.rst`, the
@@ -21,16 +21,22 @@ design review in `doc/design_review.rst` and the integration notes in
 
 ## Status
 
-**Release 1.0 is commit `f96f4fd` (tag `1.0`), and both levels are signed
-off.** One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout with an
-empty `build/` built both levels and their views, and `signoff run --release`
-gave `SIGNOFF PASS` for the tile and for the top. Every own check passed. The
-record is `runs/release_1_0.rst`, and every figure below comes from that run
-(release-1.0) unless the row says otherwise. Nothing is open in
-`signoff/pending`.
+**Release 1.0 (commit `f96f4fd`) is signed off at both levels. Release 1.1 is
+in progress.** Its candidate, commit `04d8063`, carries the flow of commit
+`f4c7e25`, whose full build (run x2) gave `SIGNOFF PASS` for the tile and for
+the top and passed every own check. The release run, one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of `04d8063`, has not finished,
+so release 1.1 is not yet signed off. The figures below come from run x2
+(`runs/release_1_1.rst`).
 
-The RTL is frozen at commit `eb7bac7` (see the RTL freeze section of the
-specification). No RTL change has been made since.
+| Release | Commit | What changed |
+|---|---|---|
+| 1.0 | `f96f4fd` | First sign-off of both levels (`runs/release_1_0.rst`) |
+| 1.1 (candidate) | `04d8063` | Hold repair cut from 3,034 to 540 cells a tile and from 3,241 to 717 in the top: scan chains restitched along the clock leaves, a chain-input minimum of 9 ps derived from the sending tile, delay cells for hold repair, a top hold margin of 12 ps. Tile outline 65.34 x 130.68 um. Power 14.22 mW a tile and 182.5 mW in all. The top now repeats exactly from a clean checkout (`runs/top_repeat.rst`) |
+
+Neither release carries a git tag. The RTL is frozen at commit `eb7bac7`
+(see the RTL freeze section of the specification), and the testbench and
+bench vectors are those of release 1.0.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -39,18 +45,19 @@ specification). No RTL change has been made since.
 | Throughput while a list streams | 12 interactions per cycle | 12.0000 | top bench run `workload` |
 | Mutants caught, all and control logic | 85% and 70% | tile 93% and 90%, top 93% and 90% | sign-off `mutants` |
 | Line and branch coverage | 90% | tile 100% and 100%, top 99.9% and 99.7% | sign-off `coverage`, also in CI |
-| Setup at SS, 850 MHz | slack >= 0 | tile +22.6 ps, top +102.2 ps | sign-off |
-| Hold at FF | slack >= 0 | tile +5.2 ps, top +11.7 ps | sign-off |
-| Flat timing across the hierarchy (both modes, SS and FF) | slack >= 0, skew 100 ps | setup +60.2 ps, hold +4.8 ps (a scan hop inside tile 0), skew 60.5 ps at SS and 48.5 ps at FF, all 33 chain hops and row turns met (hold +40.9 ps, setup +623.2 ps at worst) | `scripts/check_flat_timing.py` |
-| Tile clock insertion at SS | 250 ps | 197.1 to 230.7 ps, mean 212.3 ps | flow report, sign-off mean |
-| Top insertion to the tile pins at SS, and their spread | 250 ps, 15 ps | 187.1 to 196.1 ps, spread 8.9 ps | flow report |
-| SLVT share of cells | 25% per level | tile 1.08%, top 5.83% | `scripts/check_metrics.py` |
-| Tile outline | 58% utilization, height = 2 x width | 56.91%, 66.96 x 133.92 um (8,967 um2, goal 8,480 to 9,150) | sign-off `goals`, `scripts/check_metrics.py` |
-| Register-file peak placement density | 80% | 77.9% | `scripts/check_metrics.py` |
-| Top channels, and hold buffers in them | at most 10 um, none | 8.640 to 9.504 um, 0 of 3,241 hold buffers | `scripts/check_metrics.py` |
-| Static IR drop | tile 0.5%, top 1.5% | tile VDD 0.369%, VSS 0.330%; top VDD 1.334%, VSS 1.338% | sign-off |
-| Power at the sustained workload | none | tile 15.3 mW, top 195.0 mW with the tiles and SRAMs | sign-off `power` |
-| Slew, capacitance and clock slew | Liberty limits, 60 ps clock slew at TT | within limits; worst slew 272.5 ps (tile) and 293.3 ps (top) at SS against 320 ps, clock slew 32.3 ps (tile) and 45.4 ps (top) | sign-off `electrical`, `clocks` |
+| Setup at SS, 850 MHz | slack >= 0 | tile +49.4 ps, top +104.3 ps | sign-off |
+| Hold at FF | slack >= 0 | tile +7.7 ps, top +8.0 ps | sign-off |
+| Flat timing across the hierarchy (both modes, SS and FF) | slack >= 0, skew 100 ps | setup +49.4 ps, hold +0.8 ps (input `west_data[124]` to `u_west.pin_data[124]`), skew 47.3 ps at SS and 49.0 ps at FF, all 33 chain hops and row turns met (hold +34.8 ps, setup +668.1 ps at worst) | `scripts/check_flat_timing.py` |
+| Tile clock insertion at SS | 250 ps | 196.8 to 225.9 ps, mean 213.4 ps | flow report, sign-off mean |
+| Top insertion to the tile pins at SS, and their spread | 250 ps, 15 ps | 187.5 to 194.5 ps, spread 7.0 ps | flow report |
+| SLVT share of cells | 25% per level | tile 1.12%, top 7.60% | `scripts/check_metrics.py` |
+| Tile outline | 58% utilization within 2 points, height = 2 x width | 57.76%, 65.34 x 130.68 um (8,539 um2, goal 7,980 to 9,150) | sign-off `goals`, `scripts/check_metrics.py` |
+| Register-file peak placement density | 80% | 72.5% | `scripts/check_metrics.py` |
+| Top channels, and hold buffers in them | at most 10 um, none | 7.560 to 9.396 um, 0 of 717 hold-repair cells | `scripts/check_metrics.py` |
+| Hold-repair cells (release 1.1 targets) | 1,500 a tile, 1,600 in the top | tile 540, top 717 | `scripts/hold_breakdown.tcl` |
+| Static IR drop | tile 0.5%, top 1.5% | tile VDD 0.317%, VSS 0.308%; top VDD 1.246%, VSS 1.294% | sign-off |
+| Power at the sustained workload | 15.3 mW a tile, 195.0 mW in all (release 1.1 targets) | tile 14.22 mW, top 182.5 mW with the tiles and SRAMs | sign-off `power` |
+| Slew, capacitance and clock slew | Liberty limits, 60 ps clock slew at TT | within limits; worst slew 243.5 ps (tile) and 295.6 ps (top) at SS against 320 ps, clock slew 29.7 ps (tile) and 36.4 ps (top) | sign-off `electrical`, `clocks` |
 | DRC, LVS and routing | clean | 0 router violations, drc and lvs pass at both levels, `levels` passes at the top | sign-off |
 | Scan | every chain shifts, at most 2,500 flip-flops | tile 4 chains of 1,135 and 1,136 flip-flops, top 26 chains, longest 2,271, every chain shifts at both levels | `scripts/check_scan.py` |
 | No control output unknown after reset | none | none, on the RTL and on both final netlists | `scripts/check_reset_x.py` |
@@ -69,17 +76,23 @@ Liberty at SS, TT and FF, netlist, SPEF and the SDC of the `func` and `shift`
 modes for each level). `doc/integration.rst` lists them and gives the pins,
 budgets, clock insertion, power hookup, resets and scan chains.
 
-What is open: no target. Two things stand as known limits of the release:
+What is open: no target. Known limits of release 1.1:
 
-- The `make signoff` of the release stopped at the top's `record` check,
-  because the recorded setup slack predated the tile's lower clock tree. The
-  figures were recorded again and the release commit carries them, and
-  `signoff run --release` then passed at both levels on the same build
-  (`runs/release_1_0.rst`). No `make signoff` has run from a clean checkout of
-  `f96f4fd` itself, whose sources equal those of `be72aba`.
-- The tile's register spread at SS grew from 25.2 ps (clean-2) to 33.6 ps,
-  because one delay cell (16 to 20 ps) is coarser than the leaf tolerance of
-  10 ps. It is within every budget.
+- The flat hold margin is thin: +0.8 ps on the top's input `west_data[124]`,
+  against +4.8 ps (a scan hop in tile 0) in release 1.0. The top's own
+  sign-off reads that path with more margin, because its port budget counts
+  from the top's register mean and the flat run's from the mean over both
+  levels. It meets the limit.
+- The top's own register tree still spreads 28.5 ps at SS and 49.0 ps at FF
+  in its final tree report, and 413 of the top's 717 hold-repair cells sit on
+  internal paths because of it. No change was made to that tree.
+- Repeatability was shown at 6 threads on one machine (runs r11a and r11b,
+  and the release run against run x2). Other thread counts and hosts were not
+  tried.
+- Release 1.0 still builds from its own commit, but its `signoff/` limits
+  predate the lock of release 1.1 (die-area goal and the locked testbench), so
+  its `lock` check no longer passes against today's lock. It was not rebuilt
+  in this release.
 
 Every own check has been seen to fail on a bad input (`make own-checks-bad`,
 record in `runs/own_checks_bad_inputs.rst`). The flow's own IR estimate
@@ -113,6 +126,4 @@ writes its database and then extracts it, and the ECO stage (`5_3_eco`) times
 that extraction at SS and FF. When hold misses a 5 ps margin, setup misses or
 any slew or capacitance limit is broken, it repairs with every existing cell
 locked, removes the wires of the changed nets and routes again. Otherwise it
-passes the database through. In run release-1.0 the tile took 46 minutes to
-its views, the top 28 minutes, the tile's sign-off 11 minutes, the top's 45
-minutes (41 of them in `drc`) and the own checks about 14 minutes.
+passes the database through. In run x2 the tile took about 45 minutes to its views and the top about 40, with other runs beside them.
