@@ -3,7 +3,9 @@ Release 1.1
 
 Release 1.1 recovers the area and power that the hold repair of release 1.0
 spent. The RTL, the testbench and the bench vectors are those of release 1.0.
-The release candidate is commit ``04d8063``. Its flow is that of commit
+Release 1.1 is commit ``04d8063``, from which ``make signoff
+SIGNOFF_FLAGS=--release`` ran once in a clean checkout with an empty
+``build/`` and 6 threads (run release-1.1). Its flow is that of commit
 ``f4c7e25``, and its recorded figures come from run x2, a full build of
 ``f4c7e25``.
 
@@ -180,7 +182,24 @@ top without ``drc``; it was then run in full at the top as well.
 The release run
 ---------------
 
-The release run of ``04d8063`` had not finished when this record was written.
+``make signoff SIGNOFF_FLAGS=--release`` ran from 22:10 to 00:25 in a clean clone of
+``04d8063`` with an empty build folder, and passed in one invocation::
+
+   SIGNOFF PASS fpa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   own-checks: every check passed
+   make signoff rc=0
+
+``record`` passed at both levels against the figures of run x2. The tile
+took 39 minutes to its views, the top 30 minutes, the tile's sign-off 8
+minutes, the top's 44 minutes and the own checks 14 minutes.
+
+The release build equals run x2: ``scripts/compare_builds.py`` found every
+stage report and the final DEF of both levels the same (43 files), and the
+final netlists, LEFs, SDCs and Liberty views are the same bytes. Every sign-off
+figure of both levels is the same but the RTL simulation time. So the release
+run is the second clean build of one flow at 6 threads with identical results,
+after r11a and r11b. The figures below are the release run's.
 
 Results
 -------
@@ -245,6 +264,9 @@ are setup at SS and hold at FF, in ps.
    * - Top IR drop, VDD and VSS
      - 1.334%, 1.338%
      - 1.246%, 1.294%
+   * - SLVT share, tile and top (``scripts/check_metrics.py``)
+     - 1.08%, 5.83%
+     - 1.12%, 7.60%
    * - SLVT share, tile and top (``scripts/check_metrics.py``)
      - 1.08%, 5.83%
      - 1.12%, 7.60%

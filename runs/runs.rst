@@ -285,3 +285,25 @@ sources the run used.
      - 0
      - 12 tiles, 5,504 of SRAMs
      - :doc:`release_1_1`
+   * - release-1.1 tile
+     - tile, ``make signoff SIGNOFF_FLAGS=--release``
+     - 04d8063
+     - GDS, views, SIGNOFF PASS (release)
+     - +49.4
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 4,648
+     - :doc:`release_1_1`
+   * - release-1.1 top
+     - top on the release tile views, same ``make signoff``
+     - 04d8063
+     - GDS, views, SIGNOFF PASS (release), own checks pass, 2 h 15 min in all
+     - +104.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 12 tiles, 5,504 of SRAMs
+     - :doc:`release_1_1`

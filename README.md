@@ -21,18 +21,17 @@ design review in `doc/design_review.rst` and the integration notes in
 
 ## Status
 
-**Release 1.0 (commit `f96f4fd`) is signed off at both levels. Release 1.1 is
-in progress.** Its candidate, commit `04d8063`, carries the flow of commit
-`f4c7e25`, whose full build (run x2) gave `SIGNOFF PASS` for the tile and for
-the top and passed every own check. The release run, one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of `04d8063`, has not finished,
-so release 1.1 is not yet signed off. The figures below come from run x2
-(`runs/release_1_1.rst`).
+**Release 1.1 is commit `04d8063`, and both levels are signed off.** One
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
+with an empty `build/` built both levels and their views, gave `SIGNOFF PASS`
+for the tile and for the top, and passed every own check (run release-1.1,
+record `runs/release_1_1.rst`). Every figure below comes from that run unless
+the row says otherwise. Nothing is open in `signoff/pending`.
 
 | Release | Commit | What changed |
 |---|---|---|
 | 1.0 | `f96f4fd` | First sign-off of both levels (`runs/release_1_0.rst`) |
-| 1.1 (candidate) | `04d8063` | Hold repair cut from 3,034 to 540 cells a tile and from 3,241 to 717 in the top: scan chains restitched along the clock leaves, a chain-input minimum of 9 ps derived from the sending tile, delay cells for hold repair, a top hold margin of 12 ps. Tile outline 65.34 x 130.68 um. Power 14.22 mW a tile and 182.5 mW in all. The top now repeats exactly from a clean checkout (`runs/top_repeat.rst`) |
+| 1.1 | `04d8063` | Hold repair cut from 3,034 to 540 cells a tile and from 3,241 to 717 in the top: scan chains restitched along the clock leaves, a chain-input minimum of 9 ps derived from the sending tile, delay cells for hold repair, a top hold margin of 12 ps. Tile outline 65.34 x 130.68 um. Power 14.22 mW a tile and 182.5 mW in all. The top now repeats exactly from a clean checkout (`runs/top_repeat.rst`) |
 
 Neither release carries a git tag. The RTL is frozen at commit `eb7bac7`
 (see the RTL freeze section of the specification), and the testbench and
@@ -80,19 +79,19 @@ What is open: no target. Known limits of release 1.1:
 
 - The flat hold margin is thin: +0.8 ps on the top's input `west_data[124]`,
   against +4.8 ps (a scan hop in tile 0) in release 1.0. The top's own
-  sign-off reads that path with more margin, because its port budget counts
-  from the top's register mean and the flat run's from the mean over both
-  levels. It meets the limit.
+  sign-off reads every path at +8.0 ps or more, because there the port budget
+  counts from the register nearest the top's own mean clock arrival, and in
+  the flat run from the register nearest the mean over both levels. It meets
+  the limit.
 - The top's own register tree still spreads 28.5 ps at SS and 49.0 ps at FF
   in its final tree report, and 413 of the top's 717 hold-repair cells sit on
   internal paths because of it. No change was made to that tree.
 - Repeatability was shown at 6 threads on one machine (runs r11a and r11b,
   and the release run against run x2). Other thread counts and hosts were not
   tried.
-- Release 1.0 still builds from its own commit, but its `signoff/` limits
-  predate the lock of release 1.1 (die-area goal and the locked testbench), so
-  its `lock` check no longer passes against today's lock. It was not rebuilt
-  in this release.
+- Release 1.0 is rebuilt from its own commit by `make views` in a clean
+  checkout (run rebuild-1.0). That run had not finished when this was
+  written.
 
 Every own check has been seen to fail on a bad input (`make own-checks-bad`,
 record in `runs/own_checks_bad_inputs.rst`). The flow's own IR estimate
@@ -126,4 +125,4 @@ writes its database and then extracts it, and the ECO stage (`5_3_eco`) times
 that extraction at SS and FF. When hold misses a 5 ps margin, setup misses or
 any slew or capacitance limit is broken, it repairs with every existing cell
 locked, removes the wires of the changed nets and routes again. Otherwise it
-passes the database through. In run x2 the tile took about 45 minutes to its views and the top about 40, with other runs beside them.
+passes the database through. In run release-1.1 the tile took 39 minutes to its views, the top 30 minutes, the tile's sign-off 8 minutes, the top's 44 minutes and the own checks 14 minutes, 2 hours 15 minutes in all.
