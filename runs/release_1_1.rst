@@ -201,6 +201,15 @@ figure of both levels is the same but the RTL simulation time. So the release
 run is the second clean build of one flow at 6 threads with identical results,
 after r11a and r11b. The figures below are the release run's.
 
+Release 1.0 from its own commit
+-------------------------------
+
+Run rebuild-1.0 ran ``make views`` in a clean checkout of ``f96f4fd`` at 6
+threads, beside the release run (23:11 to 00:35). Its final reports give 3,034
+hold buffers in the tile and 3,241 in the top, the tile's registers at 197.1 to
+230.7 ps at SS, and the top at +11.7 ps of hold at FF, all as in release 1.0.
+Sign-off was not run on it.
+
 Results
 -------
 

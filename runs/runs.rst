@@ -307,3 +307,14 @@ sources the run used.
      - 0
      - 12 tiles, 5,504 of SRAMs
      - :doc:`release_1_1`
+   * - rebuild-1.0
+     - tile and top, ``make views`` in a clean checkout
+     - f96f4fd
+     - GDS, views (flow report), sign-off not run
+     - tile +31.9, top +108.1
+     - 0
+     - tile +5.2, top +11.7 (FF)
+     - 0
+     - 0
+     - not read
+     - :doc:`release_1_1`

@@ -89,9 +89,11 @@ What is open: no target. Known limits of release 1.1:
 - Repeatability was shown at 6 threads on one machine (runs r11a and r11b,
   and the release run against run x2). Other thread counts and hosts were not
   tried.
-- Release 1.0 is rebuilt from its own commit by `make views` in a clean
-  checkout (run rebuild-1.0). That run had not finished when this was
-  written.
+- Release 1.0 still builds from its own commit: `make views` in a clean
+  checkout of `f96f4fd` (run rebuild-1.0) gave 3,034 hold buffers a tile and
+  3,241 in the top, tile insertion of 197.1 to 230.7 ps at SS and top hold of
+  +11.7 ps at FF in the flow's final reports, as in release 1.0. Sign-off was
+  not run on that build.
 
 Every own check has been seen to fail on a bad input (`make own-checks-bad`,
 record in `runs/own_checks_bad_inputs.rst`). The flow's own IR estimate
