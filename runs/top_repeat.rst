@@ -90,4 +90,9 @@ further. Both builds end with the top at +65.0 ps of setup at SS and +4.8 ps
 of hold at SS, +6.5 ps at FF, in the flow's final report, and 1,929 hold
 buffers in the top.
 
+The release run of release 1.1 (commit ``04d8063``) and run x2 (commit
+``f4c7e25``, the same flow) are a second such pair: their stage reports and
+final DEFs at both levels are the same (43 files), and so is every sign-off
+figure but the RTL simulation time.
+
 Not checked: builds on another host, and at a thread count other than 6.
