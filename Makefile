@@ -31,7 +31,6 @@ bench: bench-tile bench-top
 include flow/flow.mk
 include flow/tile/backend.mk
 include flow/top/top.mk
-include flow/eco.mk
 include flow/checks.mk
 include flow/checks_bad.mk
 
@@ -56,15 +55,6 @@ views: tile-final tile-views top-final top-views
 	@ls $(VIEWS)/fpa_tile $(VIEWS)/fpa_top
 	$(call check_views,fpa_tile fpa_top,fpa_tile fpa_top)
 
-# The ECO'd top's views keep the top's file names, in a folder of their own.
-eco-views: eco-final eco-views-build
-	rm -rf $(VIEWS)/fpa_top_eco
-	mkdir -p $(VIEWS)/fpa_top_eco
-	cp $(ECO_BUILD)/views/* $(VIEWS)/fpa_top_eco/
-	cp $(ECO_BUILD)/6_final.gds $(VIEWS)/fpa_top_eco/fpa_top.gds
-	@ls $(VIEWS)/fpa_top_eco
-	$(call check_views,fpa_top_eco,fpa_top)
-
 # $(call check_views,FOLDERS,LEVELS) fails on a missing or unexpected file
 define check_views
 	@missing=""; extra=""; \
@@ -83,20 +73,20 @@ define check_views
 	echo "views: every expected file is in $(VIEWS), and nothing else"
 endef
 
-# full rebuild and sign-off of every level, ECO included
+# full rebuild and sign-off of every level
 # A release passes SIGNOFF_FLAGS=--release. The tile is signed off while the top is built,
-# and the top and the ECO'd top are signed off side by side, each with its own threads
-# and log. A failure stops only what depends on it, and make reports it at the end.
+# each with its own threads and log. A failure stops only what depends on it, and make
+# reports it at the end.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 3
 
-.PHONY: signoff signoff-tile signoff-top signoff-eco own-checks-top own-checks-eco-top
+.PHONY: signoff signoff-tile signoff-top own-checks-top
 
 # The top's flow never starts the tile's, so the tile is built first.
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-views
-	$(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory own-checks-top own-checks-eco-top views eco-views
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory own-checks-top views
 
 define signoff_run
 	@mkdir -p $(BUILD)/signoff
@@ -111,22 +101,17 @@ signoff-tile: tile-final tile-views
 signoff-top: signoff-tile top-final top-views
 	$(call signoff_run,fpa_top)
 
-signoff-eco: signoff-tile eco-final eco-views-build
-	$(call signoff_run,fpa_top_eco)
-
 own-checks-top: signoff-top
 	$(MAKE) --no-print-directory own-checks
 
-own-checks-eco-top: signoff-eco
-	$(MAKE) --no-print-directory own-checks-eco
 
 # continuous integration
-.PHONY: ci ci-tile-function ci-top-function ci-tile-flow ci-top-early ci-eco-bench
+.PHONY: ci ci-tile-function ci-top-function ci-tile-flow ci-top-early
 
 # The function checks and the tile flow run side by side, each with a log of its own.
 CI_SERIAL = model-test check-reset-x check-reset-x-bad
 CI_PARALLEL = ci-tile-function ci-top-function ci-tile-flow
-CI_LATE = ci-top-early ci-eco-bench
+CI_LATE = ci-top-early
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -168,7 +153,3 @@ ci-tile-flow:
 ci-top-early:
 	$(MAKE) FLOW_THREADS=6 top-synth
 	$(SIGNOFF) run signoff/fpa_top.toml --early $(TOP_BUILD)/1_synth.v -j 6
-
-# The patched top's bench, so that a patch that no longer applies or passes fails CI
-ci-eco-bench: eco-source
-	$(SIGNOFF) run signoff/fpa_top_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-top-eco

@@ -7,7 +7,7 @@ CHECK_TOP_DB ?= build/fpa_top/6_final.odb
 CHECK_SIGNOFF ?= build/signoff
 CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF)/fpa_top
 
-.PHONY: own-checks own-checks-eco check-scan check-flat-timing check-metrics check-reset-x check-reset-x-netlist hold-breakdown
+.PHONY: own-checks check-scan check-flat-timing check-metrics check-reset-x check-reset-x-netlist hold-breakdown
 
 # Four-state reset on the RTL, and on the final netlists
 CHECK_TILE_NETLIST ?= build/fpa_tile/6_final.v
@@ -63,20 +63,3 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: every check passed"
-
-# Own checks on the ECO'd top beside the release tile
-# The reset check reads the top's patched RTL copy, which make eco-source writes.
-CHECK_ECO_TOP ?= build/fpa_top_eco
-CHECKS_ECO_BUILD ?= build/checks_eco
-CHECK_ECO_SETTINGS = CHECK_TOP_DB=$(CHECK_ECO_TOP)/6_final.odb CHECK_TOP_NETLIST=$(CHECK_ECO_TOP)/6_final.v \
-  CHECK_TOP_SPEF=$(CHECK_ECO_TOP)/6_final.spef CHECK_TOP_SIGNOFF=$(CHECK_SIGNOFF)/fpa_top_eco \
-  CHECK_RTL=$(CHECK_ECO_TOP)/source/rtl CHECKS_BUILD=$(CHECKS_ECO_BUILD)
-
-own-checks-eco:
-	@failed=""; \
-	for target in check-reset-x-netlist check-scan check-flat-timing check-metrics hold-breakdown; do \
-	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target $(CHECK_ECO_SETTINGS) \
-	    || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "own-checks-eco: failed:$$failed"; exit 1; fi; \
-	echo "own-checks-eco: every check passed"

@@ -21,12 +21,28 @@ TOP_TARGET_LAST = 3
 TOP_EPS2 = 4
 TOP_EPS2_NOWAIT = 5
 TOP_EPS2_STREAMING = 6
+TOP_STATUS_CHECK = 7
 TOP_COMPUTE_RESET = 8
 TOP_REGISTER_RESET = 9
 TOP_END = 15
 
 ZERO_ACC = (0, 0, 0, 0)
 MASK32 = 0xFFFFFFFF
+
+# STATUS sticky bits
+STATUS_ORPHAN = 1 << 2
+STATUS_OVERFLOW = 1 << 3
+STATUS_LAST_ON_TARGET = 1 << 4
+STATUS_NONFINITE = 1 << 5
+STATUS_NONFINITE_MASS = 1 << 6
+STATUS_STICKY = 0x7C
+
+# Status check payload: predicted sticky bits in 31:0, the value written to STATUS
+# after the read in 63:32, and the flags below
+CHECK_SETTLE = 1 << 64
+CHECK_BACKGROUND = 1 << 65
+EVENT_BITS = {"orphan": STATUS_ORPHAN, "overflow": STATUS_OVERFLOW, "last_on_target": STATUS_LAST_ON_TARGET,
+              "nonfinite_mass": STATUS_NONFINITE_MASS}
 
 
 def split_entry(payload):
@@ -35,6 +51,15 @@ def split_entry(payload):
 
 def split_target(payload):
     return (payload & MASK32, payload >> 32 & MASK32, payload >> 64 & MASK32)
+
+
+def nonfinite_mass(payload):
+    """True when the FP32 mass of a list record has an all-ones exponent."""
+    return payload >> 119 & 0xFF == 0xFF
+
+
+def nonfinite_result(result):
+    return any(result >> (32 * field + 23) & 0xFF == 0xFF for field in range(4))
 
 
 class Tile:
@@ -105,7 +130,13 @@ class Array:
         self.eps2 = EPS2_RESET
         self.targets = []
         self.entries = []
-        self.events = {"orphan": 0, "overflow": 0, "last_on_target": 0}
+        self.events = {"orphan": 0, "overflow": 0, "last_on_target": 0, "nonfinite_mass": 0}
+        self.status = 0
+        self.status_checks = []
+
+    def event(self, name):
+        self.events[name] += 1
+        self.status |= EVENT_BITS[name]
 
     def group_open(self):
         return bool(self.targets)
@@ -113,14 +144,17 @@ class Array:
     def take_target(self, payload):
         # a target inside the list is dropped like one beyond the 12T-th
         if self.entries or len(self.targets) == self.group_targets:
-            self.events["overflow"] += 1
+            self.event("overflow")
             return
         self.targets.append(split_target(payload))
 
     def take_entry(self, payload, last):
         """Return the group's results when this entry ends it."""
+        # judge the FP32 mass at the link, before the orphan check
+        if nonfinite_mass(payload):
+            self.event("nonfinite_mass")
         if not self.group_open():
-            self.events["orphan"] += 1
+            self.event("orphan")
             return None
         self.entries.append(split_entry(payload))
         if last:
@@ -142,9 +176,21 @@ class Array:
                 self.tiles[tile_index].stream(entry, self.eps2, slots)
 
         results = [self.tiles[index // per_tile].result(index % per_tile) for index in range(count)]
+        if any(nonfinite_result(result) for result in results):
+            self.status |= STATUS_NONFINITE
         self.targets = []
         self.entries = []
         return results
+
+    def check_status(self, clear):
+        """Record the sticky bits a STATUS read returns, then write `clear` to STATUS."""
+        self.status_checks.append(self.status)
+        self.status &= ~clear
+
+    def reset_status(self):
+        # Either reset clears the register side. A compute reset also drops the
+        # compute side's events; the cases let every event cross before a reset.
+        self.status = 0
 
     def change_eps2(self, value):
         if self.group_open():
@@ -157,6 +203,8 @@ def run_top(records, targets_per_tile):
 
     Each expected line is (east_last, result). A compute reset must fall between
     groups, and the testbench itself skips the lines of the groups it drops.
+    A status check records the sticky bits in array.status_checks and then
+    clears the bits set in payload bits 63:32.
     """
     array = Array(targets_per_tile)
     lines = []
@@ -164,7 +212,7 @@ def run_top(records, targets_per_tile):
     for op, payload in records:
         if op in (TOP_TARGET, TOP_TARGET_LAST):
             if op == TOP_TARGET_LAST:
-                array.events["last_on_target"] += 1
+                array.event("last_on_target")
             array.take_target(payload)
         elif op in (TOP_ENTRY, TOP_LAST):
             results = array.take_entry(payload, op == TOP_LAST)
@@ -174,11 +222,15 @@ def run_top(records, targets_per_tile):
                     lines.append((int(index == len(results) - 1), result))
         elif op in (TOP_EPS2, TOP_EPS2_NOWAIT, TOP_EPS2_STREAMING):
             array.change_eps2(payload)
+        elif op == TOP_STATUS_CHECK:
+            array.check_status(payload >> 32 & MASK32)
         elif op == TOP_COMPUTE_RESET:
             if array.group_open():
                 raise ValueError("compute reset inside a group")
+            array.reset_status()
         elif op == TOP_REGISTER_RESET:
             array.change_eps2(EPS2_RESET)
+            array.reset_status()
         elif op == TOP_END:
             break
         else:

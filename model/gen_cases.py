@@ -251,19 +251,39 @@ class TopCase:
             self.sensitive = True
 
     def group(self, targets, entries, upper=None, last_on=None):
-        """Send targets then the list; `last_on` is the index of a target sent with west_last."""
+        """Send targets then the list; `last_on` is the index of a target sent with west_last.
+
+        `upper` gives the ignored top words of the targets, from a random generator or
+        a list. An entry may carry a third item, the status checks that follow it.
+        """
         if self.sensitive and targets:
             entries = sensitive_entries(targets, entries)
             self.sensitive = False
         for index, position in enumerate(targets):
-            junk = upper.getrandbits(32) if upper is not None else 0
+            if upper is None:
+                junk = 0
+            elif isinstance(upper, list):
+                junk = upper[index]
+            else:
+                junk = upper.getrandbits(32)
             code = fm.TOP_TARGET_LAST if index == last_on else fm.TOP_TARGET
             self.op(code, target_payload(position, junk))
-        for index, (position, mass_bits) in enumerate(entries):
+        for index, entry in enumerate(entries):
             code = fm.TOP_LAST if index == len(entries) - 1 else fm.TOP_ENTRY
-            self.op(code, entry_payload(position, mass_bits))
+            self.op(code, entry_payload(*entry[:2]))
+            for options in entry[2:]:
+                self.check(**options)
         self.group_sizes.append(min(len(targets), self.group_targets))
         self.entries += len(entries)
+
+    def check(self, write=0, settle=False, background=False):
+        """Read STATUS, then write `write` to it; the model fills in the bits read."""
+        payload = write << 32
+        if settle:
+            payload |= fm.CHECK_SETTLE
+        if background:
+            payload |= fm.CHECK_BACKGROUND
+        self.op(fm.TOP_STATUS_CHECK, payload)
 
     def random_group(self, rng, target_count, entry_count, style, **options):
         targets, entries = make_group(rng, target_count, entry_count, style)
@@ -408,6 +428,154 @@ def top_workload(case, rng):
     case.random_group(rng, n, 1200, "cluster")
 
 
+# Non-finite masses: +Inf, -Inf, a quiet NaN, a signalling NaN and a negative one
+NONFINITE_MASSES = (0x7F800000, 0xFF800000, 0x7FC00000, 0x7F800001, 0xFFBFFFFF)
+LARGEST_FINITE = 0x7F7FFFFF
+BANK_RECORDS = 512
+FLAG = fm.STATUS_NONFINITE_MASS
+ORPHAN = fm.STATUS_ORPHAN
+
+
+def unit_away(position):
+    x, y, z = position
+    return ((x + 1) & MASK32, y, z)
+
+
+def top_mass_flag(case, rng):
+    t = case.targets_per_tile
+
+    # stored entries: a finite run, then each non-finite mass, checked and cleared
+    targets, entries = make_group(rng, 2 * t, 4, "cluster")
+    entries[-1] += ({"write": FLAG},)
+    for index, mass_bits in enumerate(NONFINITE_MASSES):
+        position = unit_away(targets[index])
+        if index == 2:
+            entries.append((position, mass_bits, {"write": 0}, {"write": FLAG}))
+        else:
+            entries.append((position, mass_bits, {"write": FLAG}))
+        entries.append((near_point(rng, targets[0], 10), mass(rng), {"write": FLAG}))
+    case.group(targets, entries)
+
+    # a non-finite mass as the last entry of a group
+    targets, entries = make_group(rng, t + 1, 3, "cluster")
+    entries.append((targets[0], NONFINITE_MASSES[1], {"write": FLAG}))
+    case.group(targets, entries)
+    case.check(write=fm.STATUS_STICKY, settle=True)
+
+    # the largest finite mass rounds to BF16 Inf: results go non-finite, the flag stays clear
+    targets, entries = make_group(rng, t, 3, "cluster")
+    entries.insert(1, (unit_away(targets[1]), LARGEST_FINITE, {"write": FLAG}))
+    entries.append((unit_away(targets[2]), LARGEST_FINITE, {"write": FLAG}))
+    case.group(targets, entries)
+    case.check(write=fm.STATUS_STICKY, settle=True)
+
+    # exponents one bit short of all ones, all finite
+    targets, entries = make_group(rng, t, 2, "spread")
+    for bit in range(8):
+        exponent = 0xFF ^ (1 << bit)
+        entries.append((spread_point(rng), rng.getrandbits(1) << 31 | exponent << 23 | rng.getrandbits(23)))
+    entries.append((spread_point(rng), mass(rng), {"write": FLAG}))
+    case.group(targets, entries)
+
+    # all-ones coordinates, an all-ones or Inf top word in target records, and a
+    # dropped target with an Inf top word
+    targets, entries = make_group(rng, t, 2, "cluster")
+    targets[1] = (MASK32, MASK32, MASK32)
+    upper = [MASK32, NONFINITE_MASSES[0]] + [rng.getrandbits(32) for _ in targets[2:]]
+    for index, position in enumerate(targets):
+        case.op(fm.TOP_TARGET, target_payload(position, upper[index]))
+        if index < 2:
+            case.check(write=FLAG)
+    x, y, z = targets[0]
+    for position in ((MASK32, y, z), (x, MASK32, z), (x, y, MASK32), (MASK32, MASK32, MASK32)):
+        case.op(fm.TOP_ENTRY, entry_payload(position, mass(rng)))
+        case.check(write=FLAG)
+    case.op(fm.TOP_TARGET, target_payload(targets[0], NONFINITE_MASSES[0]))
+    case.check(write=FLAG | fm.STATUS_OVERFLOW)
+    case.op(fm.TOP_LAST, entry_payload(entries[0][0], mass(rng)))
+    case.group_sizes.append(len(targets))
+    case.entries += 5
+    case.check(write=fm.STATUS_STICKY, settle=True)
+
+    # orphans: the flag beside ORPHAN, write 0 keeps both, each clears alone
+    _, orphans = make_group(rng, 0, 4, "spread")
+    case.op(fm.TOP_ENTRY, entry_payload(orphans[0][0], NONFINITE_MASSES[0]))
+    case.check(write=FLAG | ORPHAN)
+    case.op(fm.TOP_ENTRY, entry_payload(*orphans[1]))
+    case.check(write=FLAG | ORPHAN)
+    case.op(fm.TOP_LAST, entry_payload(orphans[2][0], NONFINITE_MASSES[3]))
+    case.check(write=0)
+    case.check(write=ORPHAN)
+    case.check(write=FLAG)
+    case.check()
+    case.op(fm.TOP_LAST, entry_payload((MASK32, MASK32, MASK32), mass(rng)))
+    case.check(write=FLAG | ORPHAN)
+
+    # flagged orphans at many points of the status loop, each checked alone
+    _, orphans = make_group(rng, 0, 40, "spread")
+    for index, (position, _) in enumerate(orphans):
+        case.op(fm.TOP_ENTRY, entry_payload(position, NONFINITE_MASSES[index % len(NONFINITE_MASSES)]))
+        case.check(write=FLAG | ORPHAN)
+    case.random_group(rng, 3, 4, "cluster")
+
+    # A register reset clears a flag set before it. The payload of a register
+    # reset gives its length in reg_clk cycles.
+    targets, entries = make_group(rng, 8, 6, "cluster")
+    entries[2] = (entries[2][0], NONFINITE_MASSES[0], {"write": 0})
+    case.group(targets, entries)
+    case.op(fm.TOP_REGISTER_RESET, 3)
+    case.check()
+    case.random_group(rng, 4, 5, "cluster")
+
+
+def top_mass_flag_compute(case, rng):
+    n = case.group_targets
+
+    # Flagged entries taken while both banks are full wait in the skid buffer
+    # for thousands of cycles; the bit must not wait with them.
+    targets, entries = make_group(rng, n, 1500, "mixed")
+    for record in (2 * BANK_RECORDS, 3 * BANK_RECORDS):
+        index = record - n
+        position, _ = entries[index]
+        entries[index] = (position, NONFINITE_MASSES[0 if record == 2 * BANK_RECORDS else 2],
+                          {"write": FLAG, "background": True})
+    case.group(targets, entries)
+
+    # a compute reset clears a flag set before it
+    targets, entries = make_group(rng, 8, 6, "cluster")
+    entries[3] = (entries[3][0], NONFINITE_MASSES[2], {"write": 0})
+    case.group(targets, entries)
+    case.op(fm.TOP_COMPUTE_RESET)
+    targets, entries = make_group(rng, 5, 6, "cluster")
+    entries[-1] += ({"write": 0},)
+    case.group(targets, entries)
+
+    # An orphan in the first cycle that west_ready allows after a compute reset.
+    # Each one is kept, so the next reset starts with both bits set.
+    _, orphans = make_group(rng, 0, 6, "spread")
+    for index, (position, _) in enumerate(orphans):
+        case.op(fm.TOP_COMPUTE_RESET)
+        case.op(fm.TOP_ENTRY, entry_payload(position, NONFINITE_MASSES[(index + 1) % len(NONFINITE_MASSES)]))
+        case.check()
+    case.check(write=FLAG | ORPHAN)
+    case.random_group(rng, 4, 5, "cluster")
+
+
+def top_mass_flag_register(case, rng):
+    # An orphan after resets of two and three cycles, which the bench starts at several
+    # points of the status loop. Bits 7:4 of a register reset give the reg_clk cycle after
+    # reg_rst_n rises in which the orphan is taken: cycle 4, the first after the reset, or
+    # cycles 1 to 3, before the release reaches the register domain.
+    _, orphans = make_group(rng, 0, 16, "spread")
+    for index, (position, _) in enumerate(orphans):
+        record_cycle = 1 + index % 3 if index % 5 in (1, 3) else 4
+        case.op(fm.TOP_REGISTER_RESET, record_cycle << 4 | (3 if index % 4 == 3 else 2))
+        code = fm.TOP_LAST if index % 3 == 1 else fm.TOP_ENTRY
+        case.op(code, entry_payload(position, NONFINITE_MASSES[index % len(NONFINITE_MASSES)]))
+        case.check(write=FLAG | ORPHAN)
+    case.random_group(rng, 4, 5, "cluster")
+
+
 TOP_CASES = {
     "basic": top_basic,
     "full_group": top_full_group,
@@ -418,6 +586,9 @@ TOP_CASES = {
     "compute_reset": top_compute_reset,
     "reg_reset": top_reg_reset,
     "workload": top_workload,
+    "mass_flag": top_mass_flag,
+    "mass_flag_compute": top_mass_flag_compute,
+    "mass_flag_register": top_mass_flag_register,
 }
 
 
@@ -457,6 +628,11 @@ def generate_top(name, builder, targets_per_tile, output):
     expected, groups, array = fm.run_top(case.records, targets_per_tile)
     if groups != case.group_sizes:
         raise RuntimeError("model groups %s differ from the generated ones %s" % (groups, case.group_sizes))
+
+    # put the model's sticky bits into each status check
+    predictions = iter(array.status_checks)
+    case.records = [(code, payload | next(predictions) if code == fm.TOP_STATUS_CHECK else payload)
+                    for code, payload in case.records]
 
     folder = os.path.join(output, "top", name)
     os.makedirs(folder, exist_ok=True)

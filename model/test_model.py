@@ -561,7 +561,7 @@ def test_top_malformed_outcomes():
     lines, groups, array = fm.run_top(records, t)
     assert groups == [12 * t]
     assert [line[1] for line in lines] == direct_results(targets[:12 * t], entries, 0x3F80)
-    assert array.events == {"orphan": 2, "overflow": 1, "last_on_target": 1}
+    assert array.events == {"orphan": 2, "overflow": 1, "last_on_target": 1, "nonfinite_mass": 0}
 
 
 def test_top_softening_per_group():
@@ -578,6 +578,63 @@ def test_top_softening_per_group():
     assert results == expected
     with pytest.raises(ValueError):
         fm.run_top(group[:5] + [(fm.TOP_COMPUTE_RESET, 0)] + group[5:], 1)
+
+
+NONFINITE_MASSES = (0x7F800000, 0xFF800000, 0x7FC00000, 0x7F800001, 0xFFBFFFFF, 0xFFFFFFFF)
+
+
+def status_check(write=0):
+    return (fm.TOP_STATUS_CHECK, write << 32)
+
+
+def test_top_nonfinite_mass_stored_and_orphan():
+    rng = random.Random(67)
+    for mass_bits in NONFINITE_MASSES:
+        targets, entries = random_group(rng, 3, 4)
+        entries[2] = (entries[2][0], mass_bits)
+        orphan = group_records([], [((1, 2, 3), mass_bits)])
+        records = group_records(targets, entries) + [status_check(fm.STATUS_STICKY)] + orphan + [status_check()]
+        _, groups, array = fm.run_top(records, 1)
+        assert groups == [3]
+        assert array.events == {"orphan": 1, "overflow": 0, "last_on_target": 0, "nonfinite_mass": 2}
+        assert array.status_checks[0] & fm.STATUS_NONFINITE_MASS
+        assert array.status_checks[1] == fm.STATUS_ORPHAN | fm.STATUS_NONFINITE_MASS
+
+
+def test_top_finite_mass_fields_leave_flag_clear():
+    rng = random.Random(71)
+    ones = 0xFFFFFFFF
+    targets, entries = random_group(rng, 2, 3)
+    entries += [((ones, ones, ones), 0x3F800000), ((ones, 5, 6), 0x7F7FFFFF), ((7, 8, 9), 0x7F7FFFFF)]
+    records = group_records(targets, entries)
+    records[0] = (fm.TOP_TARGET, records[0][1] | ones << 96)
+    records[1] = (fm.TOP_TARGET, records[1][1] | 0x7F800000 << 96)
+    records.insert(4, (fm.TOP_TARGET, 0xFF800000 << 96))
+    lines, groups, array = fm.run_top(records + [status_check()], 1)
+    assert groups == [2]
+    assert array.events["nonfinite_mass"] == 0
+    assert array.events["overflow"] == 1
+
+    # the largest finite mass rounds to BF16 Inf, so the results go non-finite
+    assert any(fm.nonfinite_result(result) for _, result in lines)
+    assert array.status_checks == [fm.STATUS_OVERFLOW | fm.STATUS_NONFINITE]
+
+
+def test_top_nonfinite_mass_predicate():
+    assert all(fm.nonfinite_mass(mass_bits << 96) for mass_bits in NONFINITE_MASSES)
+    for mass_bits in (0x7F7FFFFF, 0xFF7FFFFF, 0x00000000, 0x80000000, 0x3F800000, 0x007FFFFF):
+        assert not fm.nonfinite_mass(mass_bits << 96 | (1 << 96) - 1)
+
+
+def test_top_status_write_and_resets():
+    orphan = group_records([], [((1, 2, 3), 0x7FC00000)])
+    flag = fm.STATUS_NONFINITE_MASS
+    both = flag | fm.STATUS_ORPHAN
+    records = (orphan + [status_check(0), status_check(fm.STATUS_ORPHAN), status_check(flag), status_check()]
+               + orphan + [(fm.TOP_COMPUTE_RESET, 0), status_check()]
+               + orphan + [(fm.TOP_REGISTER_RESET, 0), status_check()])
+    _, _, array = fm.run_top(records, 1)
+    assert array.status_checks == [both, both, flag, 0, 0, 0]
 
 
 def test_tile_read_back():

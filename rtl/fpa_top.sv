@@ -67,6 +67,7 @@ module fpa_top
   logic overflow_event;
   logic last_on_target_event;
   logic nonfinite_event;
+  logic nonfinite_mass_event;
 
   logic        config_request;
   logic [15:0] transfer_eps2;
@@ -78,7 +79,7 @@ module fpa_top
   logic        status_acknowledge;
   logic [31:0] snapshot_groups;
   logic [31:0] snapshot_interactions;
-  logic [3:0]  snapshot_events;
+  logic [4:0]  snapshot_events;
 
   // Chains between the tiles, index k at the input of tile k
   logic [12:0]        list_valid;
@@ -129,7 +130,8 @@ module fpa_top
     .record_kind   (record_kind),
     .record_last   (record_last),
     .record_data   (record_data),
-    .record_pop    (record_pop)
+    .record_pop    (record_pop),
+    .nonfinite_mass_event (nonfinite_mass_event)
   );
 
   top_bank_writer u_bank_writer (
@@ -230,6 +232,7 @@ module fpa_top
     .overflow_event        (overflow_event),
     .last_on_target_event  (last_on_target_event),
     .nonfinite_event       (nonfinite_event),
+    .nonfinite_mass_event  (nonfinite_mass_event),
     .group_done            (group_done),
     .entry_issued          (list_valid[0]),
     .status_request        (status_request),

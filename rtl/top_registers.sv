@@ -22,11 +22,12 @@ module top_registers
   input  logic        status_acknowledge,
   input  logic [31:0] snapshot_groups,
   input  logic [31:0] snapshot_interactions,
-  input  logic [3:0]  snapshot_events
+  input  logic [4:0]  snapshot_events
 );
 
   localparam logic [31:0] ID_VALUE = {24'h465041, 8'(TARGETS_PER_TILE)};
   localparam logic [15:0] EPS2_RESET = 16'h3f80;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
 
   logic        config_acknowledge_seen;
   logic        compute_reset_seen;
@@ -46,7 +47,7 @@ module top_registers
   logic        capture;
   logic [31:0] groups;
   logic [31:0] interactions;
-  logic [3:0]  sticky;
+  logic [4:0]  sticky;
   logic [31:0] status;
 
   // Synchronize the compute side
@@ -133,17 +134,19 @@ module top_registers
     if (reg_reset || compute_reset_seen) begin
       groups <= 32'd0;
       interactions <= 32'd0;
-      sticky <= 4'd0;
+      sticky <= 5'd0;
     end else begin
       if (capture) begin
         groups <= snapshot_groups;
         interactions <= snapshot_interactions;
       end
-      sticky <= (sticky & ~(write_status ? reg_wdata[5:2] : 4'd0)) | (capture ? snapshot_events : 4'd0);
+      sticky <= (sticky & ~(write_status ? reg_wdata[6:2] : 5'd0)) | (capture ? snapshot_events : 5'd0);
     end
   end
 
-  assign status = {26'd0, sticky, pending | crossing, compute_reset_seen};
+  // Hide the copies in the cycle in which the compute reset is first seen,
+  // before the clear above has taken effect.
+  assign status = {25'd0, sticky & ~{5{compute_reset_seen}}, pending | crossing, compute_reset_seen};
 
   // Answer the access
   always_comb begin
@@ -153,6 +156,7 @@ module top_registers
       10'd2: read_value = status;
       10'd3: read_value = groups;
       10'd4: read_value = interactions;
+      10'd5: read_value = REVISION_VALUE;
       default: read_value = 32'd0;
     endcase
   end

@@ -9,6 +9,7 @@ module top_status
   input  logic        overflow_event,
   input  logic        last_on_target_event,
   input  logic        nonfinite_event,
+  input  logic        nonfinite_mass_event,
   input  logic        group_done,
   input  logic        entry_issued,
 
@@ -16,13 +17,13 @@ module top_status
   output logic        status_acknowledge,
   output logic [31:0] snapshot_groups,
   output logic [31:0] snapshot_interactions,
-  output logic [3:0]  snapshot_events
+  output logic [4:0]  snapshot_events
 );
 
   logic        request_seen;
   logic        take;
-  logic [3:0]  new_events;
-  logic [3:0]  events;
+  logic [4:0]  new_events;
+  logic [4:0]  events;
   logic [31:0] groups;
   logic [31:0] interactions;
 
@@ -42,7 +43,7 @@ module top_status
   end
 
   // Collect sticky events
-  assign new_events = {nonfinite_event, last_on_target_event, overflow_event, orphan_event};
+  assign new_events = {nonfinite_mass_event, nonfinite_event, last_on_target_event, overflow_event, orphan_event};
 
   fpa_sync u_request_sync (
     .clk      (clk),
@@ -56,12 +57,12 @@ module top_status
   // are cleared here, so each one is reported once.
   always_ff @(posedge clk) begin
     if (reset) begin
-      events <= 4'd0;
+      events <= 5'd0;
       status_acknowledge <= 1'b0;
     end else begin
       status_acknowledge <= request_seen;
       if (take) begin
-        events <= 4'd0;
+        events <= 5'd0;
       end else begin
         events <= events | new_events;
       end

@@ -15,7 +15,9 @@ module top_west (
   output logic         record_kind,
   output logic         record_last,
   output logic [127:0] record_data,
-  input  logic         record_pop
+  input  logic         record_pop,
+
+  output logic         nonfinite_mass_event
 );
 
   localparam int DEPTH = 4;
@@ -53,6 +55,9 @@ module top_west (
   end
 
   assign accepted = pin_valid & pin_ready;
+
+  // Flag a list entry whose FP32 mass is Inf or NaN as it is accepted
+  assign nonfinite_mass_event = accepted & pin_kind & (&pin_data[126:119]);
 
   // Skid buffer with one-hot pointers
   always_ff @(posedge clk) begin

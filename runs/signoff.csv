@@ -28,18 +28,3 @@ fpa_top,setup_slack_ns,0.104317
 fpa_top,synth_cells,6056
 fpa_top,timed_endpoints,17150
 fpa_top,wire_length_um,343691
-fpa_top_eco,bench_cycles,15655
-fpa_top_eco,bench_interactions_per_cycle,12
-fpa_top_eco,cell_area_um2,1629.52
-fpa_top_eco,core_area_um2,143488
-fpa_top_eco,die_area_um2,146795
-fpa_top_eco,excepted_endpoints,356
-fpa_top_eco,exceptions,18
-fpa_top_eco,hold_slack_ns,0.00797
-fpa_top_eco,max_delays_ns,16.176
-fpa_top_eco,period_ns,1.176
-fpa_top_eco,power_mw,182.479
-fpa_top_eco,setup_slack_ns,0.104511
-fpa_top_eco,synth_cells,6056
-fpa_top_eco,timed_endpoints,17162
-fpa_top_eco,wire_length_um,344365

@@ -13,11 +13,15 @@
   int errors = 0;
   int unsigned rng_state;
 
+  // folder of the case vectors, from the project's root
+  string case_root = "tests/cases";
+
   // read options and seed the random numbers
   task automatic read_options();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_root));
     rng_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (rng_state == 0) rng_state = 1;
   endtask
@@ -62,15 +66,15 @@
     end
   endtask
 
-  // Read tests/cases/LEVEL/NAME/stimulus.hex and expected.hex. The stimulus ends at
-  // the first record with operation 0xF, the expected lines at the first all-ones line.
+  // Read LEVEL/NAME/stimulus.hex and expected.hex under the case folder. The stimulus ends
+  // at the first record with operation 0xF, the expected lines at the first all-ones line.
   task automatic load_case(string level, string name);
     string stimulus_path;
     string expected_path;
     int    handle;
 
-    stimulus_path = $sformatf("tests/cases/%s/%s/stimulus.hex", level, name);
-    expected_path = $sformatf("tests/cases/%s/%s/expected.hex", level, name);
+    stimulus_path = $sformatf("%s/%s/%s/stimulus.hex", case_root, level, name);
+    expected_path = $sformatf("%s/%s/%s/expected.hex", case_root, level, name);
     foreach (stimulus[i]) stimulus[i] = '0;
     foreach (expected[i]) expected[i] = '0;
 

@@ -25,6 +25,8 @@ module fpa_top_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_GROUPS = 12'h00C;
   localparam logic [11:0] ADDR_INTERACTIONS = 12'h010;
+  localparam logic [11:0] ADDR_REVISION = 12'h014;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
 
   // status bits
   localparam int COMPUTE_RESET = 0;
@@ -33,7 +35,12 @@ module fpa_top_tb;
   localparam int OVERFLOW = 3;
   localparam int LAST_ON_TARGET = 4;
   localparam int NONFINITE = 5;
-  localparam logic [31:0] STICKY_MASK = 32'h3C;
+  localparam int NONFINITE_MASS = 6;
+  localparam logic [31:0] STICKY_MASK = 32'h7C;
+  localparam logic [31:0] LINK_EVENTS = 32'h5C;
+
+  // A copy of an event reaches STATUS at most this many reg_clk cycles after it
+  localparam int STATUS_LAG = 12;
 
   // run options
   real         period_ns = 1.176;
@@ -166,6 +173,16 @@ module fpa_top_tb;
   real         previous_write_ns = -1.0;
   logic [31:0] sticky_expected = '0;
   logic [31:0] sticky_known = STICKY_MASK;
+
+  // status checks of the case
+  int          event_edge [7] = '{default: -1000};
+  int          request_edge = 0;
+  int          background_checks = 0;
+  int          ready_low_from = -1;
+  int          record_rise = 0;
+  int          record_cycle = 0;
+  int          decoy_percent = 0;
+  int          decoys = 0;
 
   // run options, random numbers, error reporting and case records
 `include "fpa_records.svh"
@@ -310,7 +327,7 @@ module fpa_top_tb;
           epoch_first_group[epoch_count] = groups;
           epoch_count++;
         end
-        4'd4, 4'd5, 4'd6, 4'd9: ;
+        4'd4, 4'd5, 4'd6, 4'd7, 4'd9: ;
         default: fail_now($sformatf("record %0d: unknown operation %0d", i, stimulus[i][135:132]));
       endcase
     end
@@ -425,7 +442,7 @@ module fpa_top_tb;
                           expected[next_line][128], expected[next_line][127:96], expected[next_line][95:64],
                           expected[next_line][63:32], expected[next_line][31:0]));
         for (int field = 0; field < 4; field++)
-          if (east_data[32 * field + 23 +: 8] == 8'hFF) sticky_expected[NONFINITE] = 1'b1;
+          if (east_data[32 * field + 23 +: 8] == 8'hFF) set_sticky(NONFINITE);
         results_total++;
         if (expected[next_line][128]) begin
           groups_finished++;
@@ -444,6 +461,12 @@ module fpa_top_tb;
     end else if (reg_cycle > reg_quiet_to && reg_phase == 0 && reg_ack !== 1'b0) begin
       error("reg_ack high with no request");
     end
+  end
+
+  // first cycle of the current west_ready low run
+  always @(check_tick) begin
+    if (west_ready === 1'b1) ready_low_from = -1;
+    else if (ready_low_from < 0) ready_low_from = cycle;
   end
 
   // wait for reg_ack at a level, for 64 reg_clk cycles at most
@@ -479,6 +502,7 @@ module fpa_top_tb;
     reg_wdata = write_data;
     reg_req = 1'b1;
     reg_phase = 1;
+    request_edge = reg_cycle + 1;
     if (write && address == ADDR_EPS2) begin
       previous_write_ns = write_start_ns;
       write_start_ns = $realtime;
@@ -553,12 +577,29 @@ module fpa_top_tb;
     sticky_known = sticky_known & ~sticky_expected;
   endtask
 
+  task automatic set_sticky(int bit_index);
+    sticky_expected[bit_index] = 1'b1;
+    event_edge[bit_index] = reg_cycle + 1;
+  endtask
+
   // west walker
   task automatic send_west(logic kind, logic last, logic [127:0] data, logic [3:0] op);
     int gap;
     gap = (fast_group || !chance(gap_percent)) ? 0 : random_range(1, gap_max);
     repeat (gap) @(drive_tick);
     @(drive_tick);
+
+    // Offer a list entry with an Inf or NaN mass while west_ready is low, and put the
+    // record in its place in the first cycle in which west_ready is high. It is never
+    // transferred, so it must not set NONFINITE_MASS.
+    if (west_ready === 1'b0 && decoy_percent > 0 && chance(decoy_percent)) begin
+      west_valid = 1'b1;
+      west_kind = 1'b1;
+      west_last = chance(50);
+      west_data = {1'b0, 8'hFF, 23'(random_word()), 96'(random_wide())} | {chance(50), 127'h0};
+      decoys++;
+      do @(drive_tick); while (west_ready !== 1'b1);
+    end
     west_valid = 1'b1;
     west_kind = kind;
     west_last = last;
@@ -570,30 +611,34 @@ module fpa_top_tb;
     last_accept_cycle = cycle;
     accepted_total++;
     accept_cycles.push_back(cycle);
-    record_accepted(op);
+    record_accepted(op, data);
   endtask
 
   // mirror of groups, events and bank segments
-  task automatic record_accepted(logic [3:0] op);
+  task automatic record_accepted(logic [3:0] op, logic [127:0] data);
     bit stored;
     bit ends_group;
     stored = 0;
     ends_group = 0;
+
+    // judge the FP32 mass of every list record, stored or dropped
+    if ((op == 4'd1 || op == 4'd2) && data[126:119] == 8'hFF) set_sticky(NONFINITE_MASS);
+
     if (op == 4'd0 || op == 4'd3) begin
-      if (op == 4'd3) sticky_expected[LAST_ON_TARGET] = 1'b1;
+      if (op == 4'd3) set_sticky(LAST_ON_TARGET);
       if (!group_open) begin
         open_targets = 0;
         open_entries = 0;
       end
       group_open = 1;
       if (open_entries > 0 || open_targets == GROUP_SIZE) begin
-        sticky_expected[OVERFLOW] = 1'b1;
+        set_sticky(OVERFLOW);
       end else begin
         open_targets++;
         stored = 1;
       end
     end else if (!group_open) begin
-      sticky_expected[ORPHAN] = 1'b1;
+      set_sticky(ORPHAN);
     end else begin
       stored = 1;
       open_entries++;
@@ -643,6 +688,7 @@ module fpa_top_tb;
   endtask
 
   task automatic settle_config();
+    wait (background_checks == 0);
     wait_groups(closed_groups);
     wait_status(32'h3, 32'h0, "the configuration crossed");
     reg_expect(ADDR_EPS2, {16'h0, eps2_value}, "EPS2");
@@ -698,6 +744,8 @@ module fpa_top_tb;
         reads++;
         if (reads > 40) fail_now("STATUS.COMPUTE_RESET not seen during compute reset");
       end while (status[COMPUTE_RESET] !== 1'b1);
+      if (status[31:2] !== 30'h0)
+        error($sformatf("STATUS %h during compute reset: sticky copies not held at 0", status));
       reg_expect(ADDR_GROUPS, 32'h0, "GROUPS during compute reset");
       reg_expect(ADDR_INTERACTIONS, 32'h0, "INTERACTIONS during compute reset");
       @(drive_tick);
@@ -718,7 +766,15 @@ module fpa_top_tb;
     wait_until(fall + 4 > rise + 2 ? fall + 4 : rise + 2);
     epoch++;
     start_epoch(rise);
-    forget_sticky();
+
+    // Events before a reset in which COMPUTE_RESET was read as 1 are lost.
+    if (long_pulse) begin
+      sticky_expected = '0;
+      sticky_known = STICKY_MASK;
+      event_edge = '{default: -1000};
+    end else begin
+      forget_sticky();
+    end
     fast_group = 1;
   endtask
 
@@ -817,13 +873,161 @@ module fpa_top_tb;
     forget_sticky();
   endtask
 
+  // REVISION reads 1.3 and ignores writes
+  task automatic revision_check();
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "REVISION");
+    reg_write(ADDR_REVISION, ~REVISION_VALUE);
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "REVISION after writing its complement");
+    reg_write(ADDR_REVISION, random_word());
+    reg_expect(ADDR_REVISION, REVISION_VALUE, "REVISION after a random write");
+    reg_expect(ADDR_EPS2, {16'h0, eps2_value}, "EPS2 after REVISION writes");
+    reg_expect(12'h018, 32'h0, "unmapped 018");
+    $display("top bench: cycle %0d: REVISION %h checked", cycle, REVISION_VALUE);
+  endtask
+
+  // Status check of the case, timed from the accepting edge of the record before it,
+  // or from its own start when another operation precedes it.
+  // payload[31:0] holds the model's sticky bits and payload[63:32] the value written
+  // to STATUS afterwards. With payload[64] the check first waits for the results of
+  // every closed group and compares NONFINITE too; with payload[65] it runs beside
+  // the walker, which goes on sending.
+  task automatic status_check(logic [127:0] payload, bit after_record);
+    int taken;
+    taken = after_record ? last_accept_cycle : cycle;
+    if (payload[65]) begin
+      background_checks++;
+      fork
+        begin
+          automatic logic [127:0] held = payload;
+          automatic int held_taken = taken;
+          status_check_body(held, held_taken);
+          background_checks--;
+        end
+      join_none
+    end else begin
+      status_check_body(payload, taken);
+    end
+  endtask
+
+  task automatic status_check_body(logic [127:0] payload, int taken);
+    logic [31:0] predicted;
+    logic [31:0] checked;
+    logic [31:0] status;
+    int          from_edge;
+    int          from_cycle;
+    string       what;
+
+    // mark the accepting edge, or the last result with payload[64]
+    predicted = payload[31:0];
+    checked = LINK_EVENTS;
+    @(posedge clk);
+    from_edge = reg_cycle;
+    from_cycle = taken + 1;
+    if (payload[64]) begin
+      wait_groups(closed_groups);
+      from_edge = reg_cycle;
+      from_cycle = cycle;
+      checked[NONFINITE] = 1'b1;
+    end
+
+    // check the cycle of a record after a register reset
+    if (record_cycle > 0) begin
+      if (from_edge - record_rise + 1 != record_cycle)
+        error($sformatf("record taken in reg_clk cycle %0d after reg_rst_n rose, expected cycle %0d",
+                        from_edge - record_rise + 1, record_cycle));
+      else if (record_cycle < 4)
+        $display("top bench: cycle %0d: record taken in reg_clk cycle %0d after reg_rst_n rose, in the register reset",
+                 cycle, record_cycle);
+      else
+        $display("top bench: cycle %0d: record taken in reg_clk cycle 4 after reg_rst_n rose, the first after the register reset",
+                 cycle);
+
+      // An event taken while the register domain resets may be cleared with the copies
+      // it reaches. ORPHAN and NONFINITE_MASS are not judged then, and the other bits are.
+      if (record_cycle < 4) begin
+        sticky_known[ORPHAN] = 1'b0;
+        sticky_known[NONFINITE_MASS] = 1'b0;
+      end
+      record_cycle = 0;
+    end
+
+    checked = checked & sticky_known;
+    if (((predicted ^ sticky_expected) & checked) !== 32'h0)
+      error($sformatf("model predicts sticky bits %h, the bench %h (compared %h)", predicted, sticky_expected,
+                      checked));
+
+    // read with reg_req first sampled STATUS_LAG edges after the event
+    while (reg_cycle < from_edge + STATUS_LAG - 2) @(reg_tick);
+    reg_read(ADDR_STATUS, status);
+    what = $sformatf("STATUS read at reg_clk edge %0d after cycle %0d", request_edge - from_edge, from_cycle);
+    if (request_edge - from_edge > STATUS_LAG && !payload[64]) error($sformatf("%s: read too late", what));
+    if (((status ^ sticky_expected) & checked) !== 32'h0 || status[31:7] !== 25'h0)
+      error($sformatf("%s: %h, expected sticky bits %h (compared %h)", what, status, sticky_expected, checked));
+    else
+      $display("top bench: cycle %0d: %s: %h", cycle, what, status);
+
+    // A flagged record taken while both banks are full waits behind them in the skid buffer.
+    if (payload[65]) begin
+      if (ready_low_from < 0 || ready_low_from > taken + 8)
+        error($sformatf("record of cycle %0d not held behind full banks: west_ready low since cycle %0d", taken + 1,
+                        ready_low_from));
+      else
+        $display("top bench: cycle %0d: west_ready low since cycle %0d, the record of cycle %0d still waits", cycle,
+                 ready_low_from, taken + 1);
+    end
+
+    // write and read again
+    clear_sticky(payload[63:32]);
+    reg_read(ADDR_STATUS, status);
+    if (((status ^ sticky_expected) & checked) !== 32'h0 || status[31:7] !== 25'h0)
+      error($sformatf("STATUS after writing %h: %h, expected sticky bits %h (compared %h)", payload[63:32], status,
+                      sticky_expected, checked));
+  endtask
+
+  // Register reset alone on an idle link, for the given number of reg_clk cycles. Afterwards
+  // a sticky bit reads 0 when its last event crossed before the fall, and is not judged
+  // otherwise. A record that follows is taken in the given cycle after reg_rst_n rises.
+  task automatic status_register_reset(int length, int taken_in);
+    int fall;
+    int rise;
+
+    // start anywhere in the status loop
+    wait_groups(closed_groups);
+    repeat (random_range(1, 8)) @(reg_tick);
+    fall = reg_cycle;
+    reg_rst_n = 1'b0;
+    reg_quiet_from = fall + 3;
+    reg_quiet_to = 1 << 30;
+    repeat (length) @(reg_tick);
+    rise = reg_cycle;
+    reg_rst_n = 1'b1;
+    reg_quiet_to = rise + 3;
+    $display("top bench: cycle %0d: register reset from reg_clk cycle %0d to %0d", cycle, fall, rise);
+
+    for (int b = ORPHAN; b <= NONFINITE_MASS; b++) begin
+      sticky_known[b] = event_edge[b] + STATUS_LAG < fall;
+      if (sticky_known[b]) sticky_expected[b] = 1'b0;
+    end
+    eps2_value = EPS2_RESET;
+    config_wait = 1;
+
+    // Wait for the cycle of the record. reg_rst_n changes a fifth of a period after an
+    // edge, so the count of the Resets section is exact: the register domain is out of
+    // reset for edge 4 after the rise, and cycle 4 is the first cycle after its reset.
+    if (taken_in > 0) begin
+      repeat (taken_in - 1) @(reg_tick);
+      record_rise = rise;
+      record_cycle = taken_in;
+    end
+  endtask
+
   // register map checks on an idle block
   task automatic register_sweep();
     reg_expect(ADDR_ID, ID_VALUE, "ID");
     reg_expect(ADDR_EPS2, {16'h0, EPS2_RESET}, "EPS2 reset value");
     reg_write(ADDR_ID, random_word());
     reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
-    reg_expect(12'h014, 32'h0, "unmapped 014");
+    revision_check();
     reg_expect(12'h404, 32'h0, "unmapped 404");
     reg_expect(12'h808, 32'h0, "unmapped 808");
     reg_expect(12'hFFC, 32'h0, "unmapped FFC");
@@ -906,6 +1110,7 @@ module fpa_top_tb;
   task automatic final_checks();
     int entries;
     int groups;
+    wait (background_checks == 0);
     wait_groups(group_count);
     repeat (40) @(check_tick);
     if (next_line != expected_count) error($sformatf("%0d of %0d results compared", next_line, expected_count));
@@ -925,6 +1130,7 @@ module fpa_top_tb;
     else check_sticky("at the end");
     $display("top bench: %0d results compared, %0d groups, %0d records accepted, %0d credits used, %0d targets inserted",
              results_total, groups_finished, accepted_total, received, inserted_targets);
+    if (decoy_percent > 0) $display("top bench: %0d flagged records offered and withdrawn", decoys);
   endtask
 
   initial begin
@@ -936,6 +1142,7 @@ module fpa_top_tb;
     bit           eps2_written;
     bit           insert_last;
     int           waits;
+    int           checks;
 
     // read options
     read_options();
@@ -972,6 +1179,16 @@ module fpa_top_tb;
         gap_percent = 0;
         credit_percent = 100;
       end
+      "mass_flag_compute": begin
+        gap_percent = 0;
+        credit_percent = 100;
+        decoy_percent = 50;
+      end
+      "mass_flag": ;
+      "mass_flag_register": begin
+        gap_percent = 0;
+        decoy_percent = 50;
+      end
       default: fail_now($sformatf("unknown test %s", test_name));
     endcase
     name_of_case = test_name;
@@ -981,8 +1198,11 @@ module fpa_top_tb;
     total_entries = 0;
     for (int g = 0; g < group_count; g++) total_entries += group_entries[g];
     waits = 0;
-    for (int i = 0; i < stimulus_count; i++)
+    checks = 0;
+    for (int i = 0; i < stimulus_count; i++) begin
       if (stimulus[i][135:132] inside {4'd5, 4'd6, 4'd9}) waits++;
+      if (stimulus[i][135:132] == 4'd7) checks++;
+    end
     $display("top bench: T %0d, clock %.3f ns, seed %0d, credits %0d%% up to %0d outstanding",
              T, period_ns, seed, credit_percent, credit_limit);
 
@@ -995,7 +1215,7 @@ module fpa_top_tb;
       run_phases();
       run_reg_phases();
       run_watchdog(3 * T * total_entries + 2000 * group_count + (credit_limit == 1 ? 150 : 10) * expected_count +
-                   (LOADED_WAIT + 100) * waits + 20000);
+                   (LOADED_WAIT + 100) * waits + 600 * checks + 20000);
     join_none
 
     // release both resets, the compute one first in odd seeds
@@ -1031,6 +1251,10 @@ module fpa_top_tb;
       fast_group = 0;
       register_sweep();
     end
+    if (test_name == "mass_flag") begin
+      fast_group = 0;
+      revision_check();
+    end
 
     // walk the case
     compute_resets = 0;
@@ -1038,9 +1262,11 @@ module fpa_top_tb;
       op = stimulus[index][135:132];
       payload = stimulus[index][127:0];
       eps2_written = index > 0 && stimulus[index - 1][135:132] inside {4'd4, 4'd5, 4'd6};
+      if (op > 4'd3) wait (background_checks == 0);
       case (op)
         4'd0, 4'd1, 4'd2, 4'd3: begin
-          if (config_wait) settle_config();
+          // an orphan needs no configuration
+          if (config_wait && (group_open || op == 4'd0 || op == 4'd3)) settle_config();
           send_west(op == 4'd1 || op == 4'd2, op == 4'd2 || op == 4'd3, payload, op);
 
           // Insert a target into the list of an open group. It must be dropped.
@@ -1067,11 +1293,18 @@ module fpa_top_tb;
           config_wait = 0;
           if (line_group[next_line] >= closed_groups) fail_now("EPS2 written after the last group had finished");
         end
+        4'd7: status_check(payload, index > 0 && stimulus[index - 1][135:132] <= 4'd3);
         4'd8: begin
-          compute_reset(compute_resets == 0, index + 1);
+          compute_reset(compute_resets == 0 || test_name == "mass_flag_compute", index + 1);
           compute_resets++;
         end
-        4'd9: register_reset();
+        4'd9: begin
+          if (test_name inside {"mass_flag", "mass_flag_register"})
+            status_register_reset(payload[3:0],
+                                  index + 1 < stimulus_count && stimulus[index + 1][135:132] <= 4'd3 ? payload[7:4] : 0);
+          else
+            register_reset();
+        end
         default: ;
       endcase
     end
