@@ -50,11 +50,18 @@ set_output_delay {*}$outside -min 0 $chain_outputs
 # Configuration, reset and scan, north edge
 # These come from registers of the top, broadcast to all twelve tiles over up to
 # 400 um, and are registered next to their pins here. The top keeps 776 ps and the
-# tile 400 ps. Scan inputs can come from a flip-flop of the next tile, so they get
-# the same minimum as the chains.
+# tile 400 ps.
 set_input_delay {*}$outside -max 776 [get_ports {cfg_eps2* rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_eps2* rst_n}]
+
+# Scan inputs 0 and 2 come from the top's scan ports, and 1 and 3 from this tile's own
+# scan outputs 0 and 2. A top port has a minimum input delay of 0 ps against the top's
+# reference register, which was clocked 0.1 to 4.6 ps after the tiles' reference
+# registers at FF (flat timing of run release-1.2), so that driver allows 0 ps. A
+# loop-back leaves at the tile's earliest scan output, 165.3 ps after the clock pin at
+# FF at the view's lightest load, or 47.9 ps after the registers' clock (insertion
+# 117.4 ps), with no pin skew. The smaller figure, 0 ps, is taken.
 set_input_delay {*}$outside -max 776 [get_ports {scan_in*}]
-set_input_delay {*}$outside -min 4 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 876 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]

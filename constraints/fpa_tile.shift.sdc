@@ -25,11 +25,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan chains, north edge
-# Half of the shift period on each side of the tile pins. The minimum input delay
-# is the sending flip-flop's clock-to-output at FF (34 ps) less 15 ps pin skew and
-# 15 ps unshared derate, so that the tile repairs the hold of its own chain heads.
+# Half of the shift period on each side of the tile pins. The scan inputs have the
+# drivers of the functional mode, so they keep its minimum input delay of 0 ps.
 set_input_delay {*}$outside -max 5000 [get_ports {scan_in*}]
-set_input_delay {*}$outside -min 4 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 

@@ -353,13 +353,15 @@ Register map
    * - 0x014
      - ``REVISION``
      - RO
-     - 0x0000_0102
+     - 0x0000_0103
      - release, major number in bits 15:8 (1) and minor number in bits 7:0
-       (2)
+       (3)
 
 ``REVISION`` and ``STATUS`` bit 6 (``NONFINITE_MASS``) come with release 1.2.
 In releases 1.0 and 1.1 bit 6 reads 0, and address 0x014 is unmapped and
 reads 0, so software can tell the releases apart by reading ``REVISION``.
+Release 1.2 reads 0x0000_0102 and release 1.3 reads 0x0000_0103. The two
+releases have the same function and registers otherwise.
 Releases 1.0 and 1.1 can also return ``COMPUTE_RESET`` = 1 with the old bits 2
 to 5 in a read during the first ``reg_clk`` cycle in which the compute reset is
 seen. From release 1.2 on, those bits read 0 in that cycle too.

@@ -34,6 +34,12 @@ reason = "the top's own scan flip-flops are swapped in and stitched after placem
 [power]
 workload = "test=workload,seed=9"
 
+# The top's own compute-clock registers spread no more at any corner than they did at
+# SS in release 1.2
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.030
+
 [[coverage.exclude]]
 module = "tile_bf16_add"
 text = ["s1_inf_sign <= a_inf ? a[15] : b[15];", "(exponent >= 10'sd255) ? {s1_big_sign, 8'hFF, 7'h00} :", "(exponent <= 10'sd0) ? {s1_big_sign, 15'h0000} :"]

@@ -205,7 +205,8 @@ set_propagated_clock [all_clocks]
 dict for {side pins} $register_pins {
   puts "clock tree: [rehang_far_leaves $heads($side) $top_leaf_max_wire] $side leaves hung on a nearer buffer"
   puts "clock tree: [split_mixed_leaves $heads($side) $top_clock_buffer] $side buffers gave their registers a leaf"
-  set delayed [balance_leaves clk [list $heads($side)] SS $top_leaf_tolerance $top_delay_cell $top_leaf_delay_limit]
+  set delayed [balance_leaves_at_corners clk [list $heads($side)] $corners $top_delay_cells $top_leaf_tolerance \
+    $top_leaf_delay_limit]
   puts "clock tree: $delayed delay cells put in front of the $side leaves"
 }
 detailed_placement
@@ -222,26 +223,20 @@ dict for {side pins} $register_pins {
   }
 }
 estimate_parasitics -placement
-set due [expr {[dict get [group_means clk $groups SS] tiles] + [tile_insertion SS]}]
-puts [format "clock tree: tile registers due at %.1f ps (insertion %.1f ps)" $due [tile_insertion SS]]
-foreach side [dict keys $register_pins] {
-  while {1} {
-    set off [expr {[dict get [group_means clk $groups SS] $side] - $due}]
-    puts [format "clock tree: %s registers %.1f ps off the tile registers with %d delay cells" \
-      $side $off [llength [delay_chain $heads($side)]]]
-    if {$off >= -$top_register_tolerance} {
-      if {$off > $top_register_tolerance} {
-        puts "clock tree: the $side register tree alone arrives after the tile registers"
-      }
-      break
-    }
-    if {[llength [delay_chain $heads($side)]] >= $top_delay_limit} {
-      error "clock tree: the $side registers need more than $top_delay_limit delay cells"
-    }
-    add_delay $heads($side) $top_delay_cell
-    estimate_parasitics -placement
-  }
+set dues {}
+foreach corner $corners {
+  lappend dues $corner [expr {[dict get [group_means clk $groups $corner] tiles] + [tile_insertion $corner]}]
 }
+puts "clock tree: tile registers due at $dues ps"
+delay_head_to $heads(west) $groups west $dues $top_delay_cells $top_delay_limit
+
+# Delay the east registers to the west registers' arrival
+# They share the top's paths, so their own skew counts before their offset from the tiles.
+set dues {}
+foreach corner $corners {
+  lappend dues $corner [dict get [group_means clk $groups $corner] west]
+}
+delay_head_to $heads(east) $groups east $dues $top_delay_cells $top_delay_limit
 detailed_placement
 estimate_parasitics -placement
 report_top_clock_tree $build/reports/4_cts_tree_built.rpt $corners

@@ -91,3 +91,126 @@ proc rehang_far_leaves {head max_length} {
   }
   return $moved
 }
+
+# Delay a head towards a due arrival at several corners
+# Each step puts in the delay cell, among the given masters, that leaves the largest
+# offset over the corners smallest, and stops when no cell makes it smaller. Cells of
+# one threshold scale alike between corners, while the tree's wires do not scale at all,
+# so a mix of small and large cells follows the tree better than one kind.
+proc delay_head_to {head groups group dues masters limit} {
+  set block [ord::get_db_block]
+  set worst_offset {
+    set worst 0.0
+    set offsets {}
+    foreach {corner due} $dues {
+      set off [expr {[dict get [group_means clk $groups $corner] $group] - $due}]
+      lappend offsets [format %.1f $off]
+      set worst [expr {max($worst, abs($off))}]
+    }
+  }
+  estimate_parasitics -placement
+  eval $worst_offset
+  set current $worst
+  puts "clock tree: $group registers off by $offsets ps at [dict keys $dues]"
+  while {[llength [delay_chain $head]] < $limit} {
+    set best {}
+    foreach master $masters {
+      add_delay $head $master
+      estimate_parasitics -placement
+      eval $worst_offset
+      if {![llength $best] || $worst < [lindex $best 1]} {
+        set best [list $master $worst $offsets]
+      }
+      splice_out_buffer [lindex [delay_chain $head] 0]
+    }
+    if {[lindex $best 1] >= $current} {
+      break
+    }
+    add_delay $head [lindex $best 0]
+    set current [lindex $best 1]
+    puts "clock tree: $group registers off by [lindex $best 2] ps with [llength [delay_chain $head]] delay cells, the last [lindex $best 0]"
+  }
+  estimate_parasitics -placement
+  return [llength [delay_chain $head]]
+}
+
+# Delay the early leaves of one or more trees at several corners at once
+# The target at each corner is the latest leaf there at the start. Each round gives every
+# leaf the delay cell, among the given masters, that leaves its largest miss over the
+# corners smallest, if that beats its present miss by more than the tolerance (ps). Each
+# master's delay at each corner is measured once, in front of the first leaf.
+proc balance_leaves_at_corners {clock heads corners masters tolerance limit} {
+  set block [ord::get_db_block]
+  set leaf_groups {
+    set groups {}
+    foreach head $heads {
+      dict for {leaf registers} [tree_leaves $head] {
+        foreach register $registers {
+          dict set groups $register $leaf
+        }
+      }
+    }
+    estimate_parasitics -placement
+    set means {}
+    foreach corner $corners {
+      dict set means $corner [group_means_present $clock $groups $corner]
+    }
+  }
+  eval $leaf_groups
+  set first [lindex [dict keys [dict get $means [lindex $corners 0]]] 0]
+  set steps {}
+  foreach master $masters {
+    add_delay [$block findInst $first] $master
+    estimate_parasitics -placement
+    set step {}
+    foreach corner $corners {
+      set moved [dict get [group_means_present $clock [dict filter $groups value $first] $corner] $first]
+      lappend step [expr {$moved - [dict get $means $corner $first]}]
+    }
+    splice_out_buffer [lindex [delay_chain [$block findInst $first]] 0]
+    dict set steps $master $step
+    puts "clock tree: a $master in front of a leaf adds [lmap value $step {format %.1f $value}] ps at $corners"
+  }
+  set targets {}
+  foreach corner $corners {
+    lappend targets [tcl::mathfunc::max {*}[dict values [dict get $means $corner]]]
+  }
+  set added 0
+  for {set round 0} {$round < $limit} {incr round} {
+    set delayed 0
+    dict for {leaf mean} [dict get $means [lindex $corners 0]] {
+      set inst [$block findInst $leaf]
+      if {![is_buffer $inst]} {
+        continue
+      }
+      set misses {}
+      foreach corner $corners target $targets {
+        lappend misses [expr {$target - [dict get $means $corner $leaf]}]
+      }
+      set present [tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]]
+      set best {}
+      dict for {master step} $steps {
+        set after [tcl::mathfunc::max {*}[lmap miss $misses delay $step {expr {abs($miss - $delay)}}]]
+        if {![llength $best] || $after < [lindex $best 1]} {
+          set best [list $master $after]
+        }
+      }
+      if {[lindex $best 1] < $present - $tolerance} {
+        add_delay $inst [lindex $best 0]
+        incr delayed
+      }
+    }
+    eval $leaf_groups
+    set spreads {}
+    foreach corner $corners {
+      set values [dict values [dict get $means $corner]]
+      lappend spreads [format %.1f [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    }
+    puts "clock tree: round $round, $delayed leaves delayed, leaf spread $spreads ps at $corners"
+    incr added $delayed
+    if {$delayed == 0} {
+      break
+    }
+  }
+  return $added
+}

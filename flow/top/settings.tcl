@@ -60,11 +60,14 @@ set top_feed_repeaters 2
 # once extracted (run top-open).
 set top_middle_row_offset 18.0
 set top_sram_gate ICGx4_ASAP7_75t_L
-set top_delay_cell BUFx2_ASAP7_75t_L
+# Delay cells in the register trees are SLVT like the tree, and are chosen at SS and FF
+# together. LVT delay cells chosen at SS scale faster to FF than the tree and its wires,
+# so the east registers, behind nine of them, were the earliest at FF, with 49 ps of skew
+# there against 28.5 at SS (run release-1.2).
+set top_delay_cells {BUFx2_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set top_delay_limit 40
-set top_register_tolerance 10.0
 set top_cluster_size 20
-set top_leaf_tolerance 12.0
+set top_leaf_tolerance 2.0
 set top_leaf_delay_limit 10
 set top_cluster_diameter 20
 set top_leaf_max_wire 60.0
