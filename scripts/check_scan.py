@@ -19,6 +19,8 @@ CHAIN_LIMIT = 2500
 TILE_CHAINS = 4
 TOP_CHAINS = 26
 SHIFT_PERIOD_NS = 10.0
+BUILD_OPTIONS = ["OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"]
+PARENT_MAKE_VARIABLES = ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")
 
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 PLAIN_FLOP = re.compile(r"^DFF")
@@ -616,14 +618,32 @@ def bench_text(module, width, cycles):
 
 
 def run(command, work, log, timeout):
+    # Drop a parent make's flags, which carry its jobserver and command-line variables into
+    # every make below. Under a jobserver Verilator leaves out its own -j, and the makes take
+    # their job slots from the parent instead.
+    environment = {name: value for name, value in os.environ.items() if name not in PARENT_MAKE_VARIABLES}
+    environment["TMPDIR"] = "/tmp"
     try:
         done = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=timeout,
-                              env=dict(os.environ, TMPDIR="/tmp"))
+                              env=environment)
     except subprocess.TimeoutExpired:
         raise CheckError(f"{command[0]} did not finish in {timeout} s")
     with open(os.path.join(work, log), "w") as handle:
         handle.write(done.stdout + done.stderr)
     return done
+
+
+def build(label, work, folder, makefile, product, jobs, timeout):
+    """Run one of Verilator's makefiles with a job count of its own, and fail without its product."""
+    stem = os.path.splitext(makefile)[0]
+    print(f"check_scan: {label}: building {product} with {jobs} jobs")
+    log = f"build_{stem}.log"
+    done = run(["make", "-C", folder, "-f", makefile, "-j", str(jobs)] + BUILD_OPTIONS, work, log, timeout)
+    if done.returncode != 0 or not os.path.isfile(os.path.join(folder, product)):
+        errors = [line for line in (done.stdout + done.stderr).splitlines()
+                  if re.search(r"error:|undefined reference|LTO module|\*\*\* \[", line, re.I)]
+        raise CheckError(f"build of {stem} failed (exit {done.returncode}): "
+                         + ("; ".join(errors[:3]) or f"no {product}") + f", see {os.path.join(work, log)}")
 
 
 def simulate(module, width, sources, work, cycles, seed, timeout, jobs, blocks=()):
@@ -637,13 +657,12 @@ def simulate(module, width, sources, work, cycles, seed, timeout, jobs, blocks=(
     with open(os.path.join(work, "scan_tb.v"), "w") as handle:
         handle.write(bench_text(module, width, cycles))
 
-    # compile
+    # verilate
     print(f"check_scan: {module.name}: compiling {len(sources)} files with Verilator")
     objects = os.path.join(work, "obj")
     shutil.rmtree(objects, ignore_errors=True)
-    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--top-module", "scan_tb", "-Mdir", objects,
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
+    command = ["verilator", "--cc", "--exe", "--main", "--timing", "-j", str(jobs), "--top-module", "scan_tb",
+               "-Mdir", objects, "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN"]
 
     # Build each hardened block once, because twelve flattened tiles take Verilator over an hour.
     if blocks:
@@ -654,10 +673,17 @@ def simulate(module, width, sources, work, cycles, seed, timeout, jobs, blocks=(
         command += ["--hierarchical", "blocks.vlt"]
     command += ["scan_tb.v"] + sources
     done = run(command, work, "compile.log", timeout)
-    binary = os.path.join(objects, "Vscan_tb")
-    if done.returncode != 0 or not os.path.isfile(binary):
+    if done.returncode != 0 or not os.path.isfile(os.path.join(objects, "Vscan_tb.mk")):
         errors = [line for line in (done.stdout + done.stderr).splitlines() if "%Error" in line]
         raise CheckError("Verilator failed: " + ("; ".join(errors[:5]) or f"exit {done.returncode}"))
+
+    # Build each block library to the end before the bench, not through Verilator's makefile.
+    # Under -j that makefile verilates a block twice and lets the bench's build remake the block
+    # library while the block's own build still writes it, which left the bench without the block.
+    for name in blocks:
+        build(module.name, work, os.path.join(objects, f"V{name}"), f"V{name}.mk", f"lib{name}.a", jobs, timeout)
+    build(module.name, work, objects, "Vscan_tb.mk", "Vscan_tb", jobs, timeout)
+    binary = os.path.join(objects, "Vscan_tb")
 
     # simulate
     print(f"check_scan: {module.name}: shifting {cycles} cycles at {SHIFT_PERIOD_NS:g} ns")
@@ -917,7 +943,7 @@ def main():
 
     results = Results()
     try:
-        for tool in ("verilator",):
+        for tool in ("verilator", "make"):
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} not found")
         tile = tile_level(results, args, os.path.join(args.build, "tile"))
