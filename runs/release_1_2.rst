@@ -41,9 +41,12 @@ domain's reset, and lost it in 13 of 14 seeds. The run now sends it in cycle
 4, the first cycle after the reset, and the interface now says when a reset
 ends and that an event inside it may be lost from bits 2 to 6.
 
-The patched RTL synthesizes with the top's committed settings to 6,035 cells
-(release 1.1: 6,056, a different ABC result of the same settings). Only the
-three new flip-flops differ in the register list.
+In run release-1.2 the patched RTL synthesizes with the top's committed
+settings to 6,056 standard cells (sign-off's ``synth_cells``, read from
+``build/fpa_top_eco/1_synth.v``), the same count as release 1.1 but not the
+same cells: 5,673 logic cells and 1,618 registers against 5,679 and 1,615. An
+earlier version of this record gave 6,035, which no run of the release
+reproduces. Only the three new flip-flops differ in the register list.
 
 The ECO stage
 -------------

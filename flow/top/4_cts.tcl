@@ -234,7 +234,7 @@ delay_head_to $heads(west) $groups west $dues $top_delay_cells $top_delay_limit
 # They share the top's paths, so their own skew counts before their offset from the tiles.
 set dues {}
 foreach corner $corners {
-  lappend dues $corner [dict get [group_means clk $groups $corner] west]
+  lappend dues $corner [expr {[dict get [group_means clk $groups $corner] west] + [dict get $top_east_offset $corner]}]
 }
 delay_head_to $heads(east) $groups east $dues $top_delay_cells $top_delay_limit
 detailed_placement

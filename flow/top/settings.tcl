@@ -65,6 +65,10 @@ set top_sram_gate ICGx4_ASAP7_75t_L
 # so the east registers, behind nine of them, were the earliest at FF, with 49 ps of skew
 # there against 28.5 at SS (run release-1.2).
 set top_delay_cells {BUFx2_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Matched on placement estimates, the east registers arrived 14.1 ps (SS) and 10.8 ps (FF)
+# before the west registers once extracted, mostly in the delay chain at their head (tree
+# stage against sign-off's parasitics, run release-1.2). They are set that much later.
+set top_east_offset {SS 14.1 FF 10.8}
 set top_delay_limit 40
 set top_cluster_size 20
 set top_leaf_tolerance 2.0
