@@ -9,7 +9,8 @@ written. Rows R1 to R10 come from the first review and rows C1 to C3 from a
 second review of the corrected plan. Rows D1 and D2 were found during the
 design, D1 by working the cycle counts of the array and D2 in the first bench
 vectors. Rows E1 to E5 come from a review of the release 1.2 ECO plan before
-it was carried out.
+it was carried out. Rows B1 to B5 come from a review of the release 1.3 plan
+before it was carried out, and rows F1 to F3 from the review of release 1.2.
 
 Tile bench runs are written as ``fpa_tile_tb +test=NAME`` and top bench runs
 as ``fpa_top_tb +test=NAME``. The status is "passes" when every run in the
@@ -296,6 +297,84 @@ script that gives each figure.
        the FP32 value at the link, and the test expects exactly that.
      - ``fpa_top_tb +test=mass_flag``, with a mass of 0x7F7F_FFFF
      - passes in runs eco-c and release-1.2 (``fpa_top_tb +test=mass_flag``)
+   * - B1
+     - The lock still held release 1.0's sources. Copying the lock in before
+       the fold restores 1.0's RTL and bench, so the top loses ``REVISION``
+       and ``STATUS`` bit 6, or the fold makes ``lock`` fail in CI and in the
+       release run.
+     - high
+     - The lock holds release 1.2's patched bench vectors, and ``rtl/`` and
+       ``tb/`` have left it. The diff of the fold against 1.2's patched copies
+       is in the run record.
+     - sign-off ``lock`` on the folded sources, ``make cases``, the diff in the
+       run record
+     - @B1@
+   * - B2
+     - The scan-input derivation named drivers that do not exist. No tile
+       scan input is driven by another tile: inputs 0 and 2 come from the
+       top's scan ports and inputs 1 and 3 from the tile's own scan outputs.
+       A figure derived as for the chain inputs is optimistic for the
+       port-fed inputs, and one above the 9 ps budget fails ``sdc``.
+     - medium
+     - The figure is derived for each kind of driver, the smaller is taken,
+       and it stays at or below 9 ps.
+     - sign-off ``sdc`` at the tile, flat ``shift`` hold at every tile's scan
+       inputs (``scripts/check_flat_timing.py``)
+     - @B2@
+   * - B3
+     - The spread target was to be measured by a project script. Sign-off
+       already reports ``clock_skew_ns`` over the top's own registers, and a
+       project script for the same figure would copy a sign-off check.
+     - medium
+     - A ``[[goal]]`` on ``clock_skew_ns`` with a maximum of 30 ps in the top's
+       configuration.
+     - sign-off ``goals``
+     - @B3@
+   * - B4
+     - A new implementation cannot promise every figure of release 1.2. Hold
+       repair aims at 12 ps before routing and repairs after routing only
+       below 5 ps, so a new run of the same flow can end a few ps either side.
+     - medium
+     - The release is held to the specification's limits and the job limits
+       of releases 1.1 and 1.2, and every figure is recorded beside 1.2's,
+       with each worse one explained.
+     - the table against release 1.2 in the run record
+     - @B4@
+   * - B5
+     - ``REVISION`` kept at 1.2's value. Software reads it to tell releases
+       apart, and release 1.3 is synthesized again.
+     - low
+     - Release 1.3 reads 0x0000_0103.
+     - ``fpa_top_tb +test=basic`` and ``+test=mass_flag``, which read
+       ``REVISION`` and write to it
+     - @B5@
+   * - F1
+     - The scan check's build raced. In the clean ``make -k -j 3`` of
+       release 1.2, Verilator's hierarchical build of the top scan bench did
+       not link (``undefined reference to fpa_tile_protectlib_create``), and
+       ``own-checks-eco`` failed although the same check passed alone.
+     - medium
+     - ``scripts/check_scan.py`` strips the parent make's flags, verilates
+       only, and builds the tile library before the bench, each with its own
+       ``-j``.
+     - ``check-scan`` from empty folders under ``make -j 3`` beside another job
+     - @F1@
+   * - F2
+     - The record of release 1.2 gave 6,035 synthesized cells for the patched
+       RTL, while sign-off's ``synth_cells`` read 6,056.
+     - low
+     - The record gives the release run's count and says which is which.
+     - sign-off ``size`` of run release-1.2
+     - corrected in the record of release 1.2: 6,056 cells in run
+       release-1.2, with 5,673 logic cells and 1,618 registers
+   * - F3
+     - The worst hold path of the ECO'd top moved by 0.04 ps although the ECO
+       does not touch it, and the cause was not traced.
+     - low
+     - Release 1.3 builds a new tree, which makes the path moot. No action
+       beyond a line in the record.
+     - none
+     - recorded in the record of release 1.3
 
 The top-level checks of R7 and R8 ran on the P = 13 tile and the top built
 around it. On the same layouts ``scripts/check_scan.py`` shifts every chain

@@ -925,14 +925,28 @@ after each reset ends. Cycles are counted as in the Resets section.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``eb7bac7``, the last commit that changed
-``rtl/``. Every layout and sign-off run from then on is built from that RTL.
-A later change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, and its commit message must name it. The README lists the
-changes made since the freeze, if any.
+The RTL of releases 1.0 and 1.1 is frozen at commit ``eb7bac7``. Release 1.2
+left it unchanged and carried its change as a patch (see Release 1.2 ECO).
+
+Release 1.3 takes that patch into ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases/`` at commit ``8a4882a``, for two reasons. Integration asked for
+``STATUS`` bit 6 and ``REVISION`` in the next implementation of the block, and
+the bench run ``mass_flag_compute`` of release 1.2 found a read fault of 1.0
+and 1.1 (``COMPUTE_RESET`` = 1 with the old bits 2 to 5 in the first
+``reg_clk`` cycle of a compute reset), which only the patched read
+multiplexer corrects. The sources then differ from release 1.2's patched
+copies only in ``REVISION``, which reads 0x0000_0103. Every layout and
+sign-off run of release 1.3 is built from that RTL. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+and its commit message must name it.
 
 Release 1.2 ECO
 ===============
+
+This section records how release 1.2 was built. Its patch, its ECO stage and
+their ``make`` targets are in commit ``d2b5d87``, from which release 1.2 is
+rebuilt. Release 1.3 holds the change in its sources and no longer builds the
+ECO.
 
 Release 1.2 adds two register features to the top. ``STATUS`` bit 6
 (``NONFINITE_MASS``) is a sticky flag that is set when a list entry with an

@@ -45,7 +45,7 @@ proc eco_changed_insts {snapshot} {
 # legalized, so the rest of the routing stays valid. The wires of each net that touches a
 # new, resized or moved cell are removed, since wires left on a net whose pins changed
 # break the router's connectivity check.
-proc eco_repair {build hold_margin fillers route_args} {
+proc eco_repair {build hold_margin fillers route_args {edits {}}} {
   set block [ord::get_db_block]
   remove_fillers
   set snapshot [eco_snapshot]
@@ -57,6 +57,9 @@ proc eco_repair {build hold_margin fillers route_args} {
       $inst setPlacementStatus LOCKED
     }
   }
+
+  # Make the level's own edits, which add cells only
+  uplevel #0 $edits
 
   # Repair
   # Slew and capacitance are repaired with a small margin, since the parasitics are
@@ -136,16 +139,17 @@ proc filler_masters {} {
 # Repair what misses, then write the database and time it again
 # The margin covers the difference between this extraction and sign-off's. The script
 # after_repair is evaluated in the caller's scope just after the repair, so that a level can
-# check the repaired routes before the database is written.
-proc eco_close {build corners {after_repair {}}} {
+# check the repaired routes before the database is written. A level's edits, if any, are made
+# in the same incremental route as the repair, which then always runs.
+proc eco_close {build corners {after_repair {}} {edits {}}} {
   set hold_margin 5.0
   set setup_wns [eco_worst_slack max]
   set hold_wns [eco_worst_slack min]
   set electrical [eco_electrical_violations]
   puts [format "eco: routed setup %.1f ps, hold %.1f ps, hold margin %.1f ps, %d slew and capacitance violations" \
     $setup_wns $hold_wns $hold_margin $electrical]
-  if {$setup_wns < 0.0 || $hold_wns < $hold_margin || $electrical > 0} {
-    eco_repair $build $hold_margin [filler_masters] {-droute_end_iter 64 -verbose 1}
+  if {$setup_wns < 0.0 || $hold_wns < $hold_margin || $electrical > 0 || $edits ne ""} {
+    eco_repair $build $hold_margin [filler_masters] {-droute_end_iter 64 -verbose 1} $edits
     uplevel 1 $after_repair
     write_db $build/5_3_eco.odb
     extract_spef $build/5_3_eco.spef $corners

@@ -5,9 +5,11 @@ source flow/common/reports.tcl
 source flow/common/backend.tcl
 source flow/common/eco.tcl
 source flow/common/extract.tcl
+source flow/common/clock_tree.tcl
 source flow/top/settings.tcl
 source flow/top/queries.tcl
 source flow/top/reports.tcl
+source flow/top/clock_tree.tcl
 set build $::env(DESIGN_BUILD)
 set corners {SS FF}
 
@@ -36,8 +38,18 @@ set_global_routing_layer_adjustment M4-M7 0.20
 read_spef_corners $build/5_2_drt.spef $corners
 report_corner_slack $build/reports/5_3_eco_routed.rpt $corners
 
-# Repair what misses
-eco_close $build $corners
+# Delay the early register leaves, and repair what misses
+# The tree stage balances the leaves on placement estimates, which put the leaves of the
+# branch whose wires run 60 to 120 um 29 to 33 ps later at SS than extraction does, against
+# 7 to 21 ps for the others, and left 32.9 ps of skew at SS (run r13a). The delay cells are
+# chosen on the extracted layout and routed with the repair.
+set leaf_edits {
+  set heads [lmap name {clk_registers_west clk_registers_east} {[ord::get_db_block] findInst $name}]
+  set added [delay_early_leaves clk $heads $corners [lindex $top_delay_cells 0] $top_leaf_tolerance 3]
+  puts "clock tree: $added delay cells put in front of early leaves"
+}
+eco_close $build $corners {} $leaf_edits
+report_top_clock_tree $build/reports/5_3_eco_tree.rpt $corners
 
 # Report timing at SS and FF
 report_corner_slack $build/reports/5_3_eco.rpt $corners

@@ -214,3 +214,66 @@ proc balance_leaves_at_corners {clock heads corners masters tolerance limit} {
   }
   return $added
 }
+
+# Delay the early leaves of one or more trees on the routed layout's parasitics
+# Each leaf gets as many delay cells as leave its largest miss over the corners, against
+# the latest leaf there, smallest. A delay cell's step at each corner is measured once, in
+# front of the first leaf. The new nets have no parasitics until the layout is extracted
+# again, and they are a cell's length long.
+proc delay_early_leaves {clock heads corners master tolerance limit} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach head $heads {
+    dict for {leaf registers} [tree_leaves $head] {
+      foreach register $registers {
+        dict set groups $register $leaf
+      }
+    }
+  }
+  set means {}
+  foreach corner $corners {
+    dict set means $corner [group_means_present $clock $groups $corner]
+  }
+  set first [lindex [dict keys [dict get $means [lindex $corners 0]]] 0]
+  add_delay [$block findInst $first] $master
+  set step {}
+  foreach corner $corners {
+    set moved [dict get [group_means_present $clock [dict filter $groups value $first] $corner] $first]
+    lappend step [expr {$moved - [dict get $means $corner $first]}]
+  }
+  splice_out_buffer [lindex [delay_chain [$block findInst $first]] 0]
+  puts "clock tree: a $master in front of a leaf adds [lmap value $step {format %.1f $value}] ps at $corners"
+  set targets {}
+  foreach corner $corners {
+    lappend targets [tcl::mathfunc::max {*}[dict values [dict get $means $corner]]]
+  }
+  set added 0
+  dict for {leaf mean} [dict get $means [lindex $corners 0]] {
+    set inst [$block findInst $leaf]
+    if {![is_buffer $inst]} {
+      continue
+    }
+    set misses {}
+    foreach corner $corners target $targets {
+      lappend misses [expr {$target - [dict get $means $corner $leaf]}]
+    }
+    set best {0 0}
+    for {set count 0} {$count <= $limit} {incr count} {
+      set miss [tcl::mathfunc::max {*}[lmap value $misses delay $step {expr {abs($value - $count * $delay)}}]]
+      if {$count == 0} {
+        set present $miss
+        set best [list 0 $miss]
+      } elseif {$miss < [lindex $best 1]} {
+        set best [list $count $miss]
+      }
+    }
+    if {[lindex $best 0] > 0 && [lindex $best 1] < $present - $tolerance} {
+      for {set count 0} {$count < [lindex $best 0]} {incr count} {
+        add_delay $inst $master
+      }
+      puts [format "clock tree: %s missed %s ps, %d delay cells" $leaf [lmap value $misses {format %.1f $value}] [lindex $best 0]]
+      incr added [lindex $best 0]
+    }
+  }
+  return $added
+}
