@@ -30,7 +30,7 @@ top_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) DESIGN_BUILD=$(TOP
   TILE_TYPICAL_LIB=$(TOP_TILE_TYPICAL_LIB) TILE_FAST_LIB=$(TOP_TILE_FAST_LIB) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 top_BUILD = $(TOP_BUILD)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-cts-corners top-route top-eco top-final top-views top-ir top-check-floorplan top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-cts-corners top-clock-picture top-route top-eco top-final top-views top-ir top-check-floorplan top-clean
 
 $(TOP_BUILD)/stamps/1_synth: $(TOP_VERILOG) $(TOP_SDC) flow/top/config.mk flow-force
 	$(call flow_stamp,$@,$(TOP_VERILOG) $(TOP_SDC) flow/top/config.mk,$(FLOW_DONT_USE))
@@ -126,11 +126,17 @@ $(TOP_BUILD)/reports/4_cts_tree_FF.rpt: $(TOP_BUILD)/4_cts.odb flow/top/4_cts_co
 	done
 	grep -h "^clk .* registers " $(TOP_BUILD)/reports/4_cts_tree_SS.rpt $(TOP_BUILD)/reports/4_cts_tree_TT.rpt $@
 
+# The compute clock's nets over the final layout, delay cells' nets in a colour of their own
+$(TOP_BUILD)/reports/6_final_clock.png: $(TOP_BUILD)/6_final.odb flow/top/clock_picture.tcl
+	$(top_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -log $(TOP_BUILD)/logs/6_clock_picture.log -exit flow/top/clock_picture.tcl
+
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-cts-corners: $(TOP_BUILD)/reports/4_cts_tree_FF.rpt
+top-clock-picture: $(TOP_BUILD)/reports/6_final_clock.png
 top-route: $(TOP_BUILD)/5_2_drt.odb
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds signoff/fpa_top.bumps.toml
