@@ -43,9 +43,11 @@ report_corner_slack $build/reports/5_3_eco_routed.rpt $corners
 # branch whose wires run 60 to 120 um 29 to 33 ps later at SS than extraction does, against
 # 7 to 21 ps for the others, and left 32.9 ps of skew at SS (run r13a). The delay cells are
 # chosen on the extracted layout and routed with the repair.
-# The tile clock pins then get a delay, since extraction also finds them about 30 ps
-# earlier against the top's registers than placement estimates (run r13a), which left the
-# top's west pin registers late and -6.5 ps of flat hold at their inputs.
+# The tile tree then gets a delay at its trunk, since extraction also finds the tile pins
+# about 30 ps earlier against the top's registers than placement estimates (run r13a), which
+# left the top's west pin registers late and -6.5 ps of flat hold at their inputs. Delay
+# cells at each tile clock pin instead met the offsets but dropped VSS by 1.88% beside
+# the cells in the channels (run tree-f).
 set leaf_edits {
   set heads [lmap name {clk_registers_west clk_registers_east} {[ord::get_db_block] findInst $name}]
   set added [delay_early_leaves clk $heads $corners [lindex $top_delay_cells 0] $top_leaf_tolerance 3]
@@ -61,7 +63,7 @@ set leaf_edits {
       }
     }
   }
-  delay_tile_pins $groups $corners [lindex $top_delay_cells 1] 4
+  delay_tile_trunk $groups $corners [lindex $top_delay_cells 1] $top_trunk_delay_cells
 }
 eco_close $build $corners {} $leaf_edits
 report_top_clock_tree $build/reports/5_3_eco_tree.rpt $corners

@@ -278,55 +278,32 @@ proc delay_early_leaves {clock heads corners master tolerance limit} {
   return $added
 }
 
-# Delay the tile clock pins so that the tile registers meet the top's registers
-# Each tile gets a chain of delay cells at its clock pin, and the chains grow one cell
-# at a time while each round leaves the largest offset over the corners smaller. The tile
-# registers are due at the tile pins' mean arrival plus the tile's own insertion. Only the
-# short nets from the pair buffers lose their parasitics, so the offsets stay near the
-# extracted ones.
-proc delay_tile_pins {groups corners master limit} {
+# Delay the tile tree's trunk by a copy of the root buffer and a number of delay cells
+# The copy stands beside the root buffer and takes over the wire to the row centre
+# buffers, and the delay cells go in front of it. The rewired nets lose their extracted
+# parasitics until the layout is extracted again, so the offset of the top's registers
+# from the tile registers is only reported before the change.
+proc delay_tile_trunk {groups corners master count} {
   set block [ord::get_db_block]
-  set offset {
-    set offsets {}
-    foreach corner $corners {
-      set means [group_means clk $groups $corner]
-      lappend offsets [expr {[dict get $means registers] - [dict get $means tiles] - [tile_insertion $corner]}]
-    }
-    set worst [tcl::mathfunc::max {*}[lmap value $offsets {expr {abs($value)}}]]
+  set offsets {}
+  foreach corner $corners {
+    set means [group_means clk $groups $corner]
+    lappend offsets [format %.1f [expr {[dict get $means registers] - [dict get $means tiles] - [tile_insertion $corner]}]]
   }
-  eval $offset
-  set present $offsets
-  set current $worst
-  set chains {}
-  set length 0
-  while {$length < $limit} {
-    foreach tile [instances_of fpa_tile] {
-      set name [plain_name $tile]
-      if {$length == 0} {
-        set pin [$tile findITerm clk]
-        set net [$pin getNet]
-        set delayed [clock_net "${name}_clk_delayed"]
-        $pin disconnect
-        $pin connect $delayed
-        lassign [centre_of [$pin getBBox]] x y
-        dict set chains $name [add_clock_buffer "${name}_clk_delay" $master $x $y $net $delayed]
-      } else {
-        add_delay [dict get $chains $name] $master
-      }
-    }
-    incr length
-    eval $offset
-    if {$worst >= $current && $length > 1} {
-      dict for {name head} $chains {
-        splice_out_buffer [lindex [delay_chain $head] 0]
-      }
-      incr length -1
-      eval $offset
-      break
-    }
-    set current $worst
+  puts "clock tree: top registers $offsets ps after the tile registers at $corners before the trunk delay"
+
+  # Move the centre buffers onto a trunk net of their own
+  set root [$block findInst clk_root_buffer]
+  set trunk [clock_net clk_tile_trunk]
+  foreach row {0 1 2} {
+    set pin [[$block findInst clk_tile_centre_$row] findITerm A]
+    $pin disconnect
+    $pin connect $trunk
   }
-  puts "clock tree: top registers [lmap value $present {format %.1f $value}] ps after the tile registers at $corners,\
-    [lmap value $offsets {format %.1f $value}] ps with $length delay cells at each tile clock pin"
-  return [expr {12 * $length}]
+  lassign [centre_of [$root getBBox]] x y
+  set head [add_clock_buffer clk_tile_trunk [[$root getMaster] getName] $x [expr {$y - 1.0}] [output_net $root] $trunk]
+  for {set index 0} {$index < $count} {incr index} {
+    add_delay $head $master
+  }
+  return [expr {$count + 1}]
 }

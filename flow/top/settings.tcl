@@ -69,6 +69,11 @@ set top_delay_cells {BUFx2_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 # before the west registers once extracted, mostly in the delay chain at their head (tree
 # stage against sign-off's parasitics, run release-1.2). They are set that much later.
 set top_east_offset {SS 14.1 FF 10.8}
+# After the post-route leaf delays the top's registers stood 44.7 ps (SS) and 31.6 ps (FF)
+# after the tile registers (run tree-g). A copy of the root buffer and one BUFx12 on the
+# tile tree's trunk shift the tiles by about 51 and 36 ps on placement estimates of the
+# same layout.
+set top_trunk_delay_cells 1
 set top_delay_limit 40
 set top_cluster_size 20
 set top_leaf_tolerance 2.0
