@@ -340,6 +340,9 @@ to 24 are on ``clk`` and chain 25 holds 142 flip-flops on ``reg_clk``.
 Patch of release 1.2
 --------------------
 
+This entry stands for release 1.2 (commit ``d2b5d87``). Release 1.3 holds the
+change in its sources, and main no longer builds the patch.
+
 ``make eco-source`` applies ``eco/release_1_2.patch`` with ``--fuzz=0``, and
 CI's ``ci-eco-bench`` depends on it. In a clean clone of ``84b7592``, whose
 patch is that of ``39fd5bf``, one context line of the ``top_west`` hunk was
@@ -350,6 +353,17 @@ changed, and ``make ci-eco-bench`` stopped before the bench::
    make: *** [flow/eco.mk:25: build/fpa_top_eco/source/applied] Error 1
 
 The unedited patch applied and its bench passed 16 of 16 items in 28 s.
+
+Scan check build
+----------------
+
+``scripts/check_scan.py`` builds the tile's Verilator library and the top scan
+bench in order, each with its own job count (release 1.3). With a stand-in
+``c++`` that refuses to compile ``fpa_tile.o``, ``make check-scan`` from an
+empty folder stopped with ``check_scan: run: build of Vfpa_tile failed (exit
+2)``, 68 items passed and 1 failed, and make exited 2. The error filter was
+narrowed after that run, and the narrowed filter was tried only on the saved
+log of that run, not in a new run.
 
 Good and bad input
 ------------------

@@ -1,0 +1,192 @@
+Release 1.3
+===========
+
+Release 1.3 implements the top again from sources that hold release 1.2's
+function, with ``REVISION`` at 0x0000_0103. The tile is implemented again
+because its scan-input constraint changed. The top's compute-clock tree is
+balanced at SS and FF together and once more on the routed layout, which
+brings the spread of the top's own registers from 49.0 ps to @SKEW@ ps.
+Release 1.3 is commit ``c8b9080``, from which ``make signoff
+SIGNOFF_FLAGS=--release`` ran once in a clean checkout with an empty
+``build/`` and 6 threads (run release-1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top of release 1.3
+     - Compute clock, delay cells' nets in yellow
+   * - .. image:: images/top_release_1_3.png
+          :width: 220
+     - .. image:: images/top_release_1_3_clock.png
+          :width: 220
+
+The fold
+--------
+
+``rtl/``, ``tb/`` and ``model/`` took the hunks of ``eco/release_1_2.patch``
+at commit ``8a4882a``, and ``tests/cases/`` equals the locked bench vectors,
+which ``make cases`` regenerates unchanged. Against release 1.2's patched
+copies in run release-1.2 (``build/fpa_top_eco/source``), ``diff -r`` of
+``rtl/`` and ``tb/`` gives only ``REVISION``::
+
+   diff -r .../fpa_top_eco/source/rtl/top_registers.sv rtl/top_registers.sv
+   30c30
+   <   localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
+   ---
+   >   localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
+   diff -r .../fpa_top_eco/source/tb/fpa_top_tb.sv tb/fpa_top_tb.sv
+   29c29
+   <   localparam logic [31:0] REVISION_VALUE = 32'h0000_0102;
+   ---
+   >   localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
+   876c876
+   <   // REVISION reads 1.2 and ignores writes
+   ---
+   >   // REVISION reads 1.3 and ignores writes
+
+``model/`` and ``tests/cases/`` are the same as the patched copies. With the
+RTL set back to 0x0000_0102 in a scratch clone, the top bench failed in run
+``basic`` (``REVISION: read 00000102, expected 00000103``) and passed the
+other 12 runs. The ECO, its targets, its configuration and CI's patched-top
+step left main, and release 1.2 rebuilds from ``d2b5d87``.
+
+Scan-input constraint of the tile
+---------------------------------
+
+In each tile ``scan_in[0]`` and ``scan_in[2]`` come from the top's scan ports
+and ``scan_in[1]`` and ``scan_in[3]`` from the tile's own ``scan_out[0]`` and
+``scan_out[2]``. The figures below are from run release-1.2 at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Derivation
+     - Minimum input delay
+   * - Top scan port
+     - The top's budget is 0 ps against its reference register
+       (``u_west.fifo_data[0][127]``), which flat timing clocks at 270.4 ps,
+       0.1 to 4.6 ps after the tiles' reference registers (265.8 to 270.3 ps)
+     - 0 ps
+   * - Loop-back
+     - The tile's earliest scan output leaves 165.3 ps after the clock pin at
+       the view's lightest load (1.44 fF), 47.9 ps after the registers' clock
+       (insertion 117.4 ps), with no pin skew
+     - 47.9 ps
+
+The smaller, 0 ps, is set in both modes' SDC, against 4 ps before and the 9 ps
+that ``signoff/fpa_tile.toml`` budgets. The tile's hold repair at its scan
+inputs grew from 4 to 7 cells. Flat ``shift`` hold at every tile's scan input
+is in the flat check of run release-1.3 below.
+
+The top's compute-clock tree
+----------------------------
+
+Sign-off reads the spread of the top's 1,473 compute-clock registers at each
+corner. In release 1.2 it was 28.5 ps at SS, 34.7 ps at TT and 49.0 ps at FF.
+The tree was balanced at SS only, with LVT delay cells (``BUFx2_ASAP7_75t_L``)
+in an SLVT tree. Read leaf by leaf on release 1.2's routed top with sign-off's
+parasitics (SS, FF and TT in ps):
+
+.. code-block:: text
+
+   clkbuf_4_13__f_clk_registers_east    8 ss 388.9 ff 244.2 tt 297.1 lvt 9 slvt 8
+   clkbuf_4_9__f_clk_registers_east     7 ss 388.8 ff 244.2 tt 297.1 lvt 9 slvt 8
+   ...
+   clkbuf_leaf_63_clk_registers_west   20 ss 397.6 ff 290.8 tt 327.6 lvt 0 slvt 10
+   clkbuf_leaf_66_clk_registers_west   20 ss 399.1 ff 292.4 tt 329.1 lvt 0 slvt 10
+   clkbuf_leaf_68_clk_registers_west   20 ss 399.6 ff 292.6 tt 329.4 lvt 0 slvt 10
+
+The earliest registers at FF were the east link's, behind nine LVT delay cells
+at their head. LVT cells lose a larger share of their delay from SS to FF
+than the SLVT tree and its wires, whose delay does not scale at all, so the
+east registers, on time at SS, came 48 ps early at FF. The latest at FF were
+the west leaves that the tree stage had hung on ``clkbuf_3_1_0`` across up to
+89 um of wire. Being wire, they were among the earliest at SS and got no delay
+cell. The top's registers were also set to the tile registers' arrival on
+placement estimates, which extraction moves by different amounts at each
+level.
+
+Four changes were tried. Each was read at SS, TT and FF before routing
+(``make top-cts-corners`` reads the built tree with one corner loaded in each
+session), and the routed ones with the final stage's extraction, which gives
+the same figure as sign-off (32.9 ps in run r13a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - After the tree (SS / TT / FF)
+     - Routed (SS / FF)
+   * - tree-a
+     - far leaves on a new sibling of their branch buffer, SLVT delay cells
+     - 38.1 / - / 38.3 ps, the siblings' own wires made their leaves the latest
+       and took 237 delay cells; not routed
+     - -
+   * - tree-b, tree-b2
+     - SLVT delay cells chosen at SS, both heads delayed at SS and FF together,
+       east registers to the west registers
+     - 18.9 / - / 20.6 ps
+     - 36.0 / 25.4 ps, setup +71.8 ps, hold +4.9 ps
+   * - tree-d, r13a
+     - leaves delayed at SS and FF together with SLVT ``BUFx2`` or ``BUFx12``,
+       east registers set 14.1/10.8 ps after the west by release 1.2's
+       extraction offset
+     - 36.5 / 24.7 / 18.4 ps
+     - 32.9 / 24.7 ps, setup +37.1 ps, hold +5.7 ps (sign-off), flat hold
+       -6.5 ps at ``west_data[125]``
+   * - tree-e to tree-h, release-1.3
+     - r13a's tree, then on the routed layout in the ECO stage: delay cells in
+       front of the early leaves chosen on the extracted parasitics, and a
+       delay on the tile tree's trunk
+     - as r13a
+     - @ROUTED@
+
+Extraction moved the leaves of ``clkbuf_3_7_0``, whose wires run 60 to 120 um,
+29 to 33 ps earlier than the tree stage's estimate at SS, and the other leaves
+7 to 21 ps earlier (run r13a), so no balance on estimates held after routing.
+The ECO stage now gives each early leaf the ``BUFx2`` cells that leave its
+larger miss at SS and FF smallest on the extracted layout (78 cells in
+release 1.3), and routes them with the hold repair in one incremental route.
+On r13a's layout that alone read 19.0 ps at SS, 19.1 ps at TT and 26.2 ps at
+FF (run tree-e), but left the top's registers 46.0 ps (SS) and 32.7 ps (FF)
+after the tile registers, since extraction also finds the tile pins about
+30 ps earlier against the top than estimated. Delay cells at each tile clock
+pin cured that (-9.2/-1.6 ps) but dropped VSS by 1.88% beside them in the
+channels (run tree-f, sign-off ``ir`` against 1.5%). The tile tree's trunk
+now gets a copy of the root buffer and one ``BUFx12`` instead (run tree-h on
+r13a's layout, and run release-1.3).
+
+@TREE_RESULT@
+
+Release 1.3 against release 1.2
+-------------------------------
+
+Release 1.2's figures are those of its ECO'd top in run release-1.2.
+
+@TABLE@
+
+Scan check build race
+---------------------
+
+In the clean ``make -k -j 3`` of release 1.2 the top scan bench did not link
+(``undefined reference to fpa_tile_protectlib_create``). Verilator's
+hierarchical makefile verilates the tile twice under ``-j`` and lets the
+bench's build remake ``libfpa_tile.a`` while the tile's own build still writes
+it. Under a parent make's jobserver Verilator also drops its own ``-j``, so the
+parent's free slots set the overlap. Nine of twelve repeat runs compiled up to
+12 tile objects twice at once, and a compiler stand-in that held one object
+half-written for 60 s reproduced the link failure.
+``scripts/check_scan.py`` now removes ``MAKEFLAGS``, ``MFLAGS`` and
+``MAKELEVEL`` from its tools' environment, only verilates, and then builds the
+tile library to the end and the bench after it, each with its own ``-j``.
+From empty folders under ``make -j 3`` beside another job (a second
+check-scan, ``check-reset-x-netlist``, ``check-metrics`` or a busy loop) every
+run passed 94 items, and ``own-checks`` passed check-scan again in run
+release-1.3 under ``make -k -j 3``.
+
+Not checked
+-----------
+
+@NOTCHECKED@

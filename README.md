@@ -21,19 +21,15 @@ design review in `doc/design_review.rst` and the integration notes in
 
 ## Status
 
-**Release 1.2 is commit `d2b5d87`, and all three levels are signed off.** One
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
-with an empty `build/` (run release-1.2, 6 threads, 2 hours 10 minutes) rebuilt
-the tile, release 1.1's top and the ECO, gave `SIGNOFF PASS` for `fpa_tile`,
-`fpa_top` and `fpa_top_eco`, and passed every own check on both tops.
-Release 1.2 adds `STATUS` bit 6 (`NONFINITE_MASS`) and the `REVISION` register
-as an ECO on release 1.1's routed top (`runs/release_1_2.rst`). Release 1.1
-(commit `04d8063`) is signed off at both levels (run release-1.1, record
-`runs/release_1_1.rst`). The release run rebuilt release 1.1's tile and top
-file for file (43 stage reports and DEFs the same as run release-1.1) and the
-ECO as in run eco-c (9 files the same). The figures below come from run
-release-1.2, the top's from the ECO'd top, unless the row says otherwise. Nothing is open in
-`signoff/pending`.
+**Release 1.2 (commit `d2b5d87`) is the signed-off release.** Release 1.3,
+whose sources hold release 1.2's function with `REVISION` at 0x0000_0103,
+is commit `c8b9080`, and its release run (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout) has not finished yet. Until it
+has, release 1.3 is not signed off, and the figures below are release 1.2's
+from run release-1.2. Run r13a, a full build of `d7ba3f9`, passed every
+sign-off check of the tile and every check of the top but two: `goals`
+(`clock_skew_ns` 32.9 ps against 30) and `record`. The ECO stage of
+`c8b9080` was added for them (`runs/release_1_3.rst`).
 
 | Release | Commit | What changed |
 |---|---|---|
@@ -148,13 +144,13 @@ only), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, `signoff run --early` on the placed tile and the synthesized top, and `signoff run --only lock,design,bench` on the patched top of release 1.2 (12 minutes 16 seconds with an empty HOME on 15 cores at `0253349`; 13 minutes at `04d8063`, without the last step). The patched top's bench takes 28 s beside the top's early check. It ends by naming the steps that passed and those that failed |
+| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, `signoff run --early` on the placed tile and the synthesized top, (14 minutes 17 seconds with an empty HOME on 15 cores at `d7ba3f9`, with the top's detailed route running beside it; 12 minutes 16 seconds at `0253349` with release 1.2's patched-top bench). It ends by naming the steps that passed and those that failed |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
 | `make tile-place`, `tile-eco`, `tile-final`, `tile-views` | Tile flow to placement, through the post-route ECO, to GDS, and its hand-off views |
 | `make top-place`, `top-eco`, `top-final`, `top-views` | Top flow on the tile's views. `top-final` also rewrites `signoff/fpa_top.bumps.toml` from the final layout |
 | `make views` | Both levels' GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and the SDC of both modes in `build/views/`, failing on a missing or extra file |
-| `make eco-source`, `eco-synth`, `eco-route`, `eco-final`, `eco-views` | Release 1.2: applies `eco/release_1_2.patch` to a copy of the sources, synthesizes the patched RTL with the top's settings, runs the ECO stage `eco/release_1_2.tcl` on the top's final database, streams its GDS, and writes its hand-off views |
-| `make signoff` | Rebuilds every level from a clean checkout, ECO included, runs `signoff run` on `fpa_tile`, `fpa_top` and `fpa_top_eco`, and the own checks on release 1.1's top (`make own-checks`) and on the ECO'd top (`make own-checks-eco`). The tile is signed off while the top is built, and the top and the ECO'd top side by side (`SIGNOFF_JOBS`, 3 by default). A release passes `SIGNOFF_FLAGS=--release` |
+| `make top-cts-corners`, `top-clock-picture` | Read the top's built clock tree at SS, TT and FF, each corner in a session of its own (`reports/4_cts_tree_CORNER.rpt`), and draw the compute clock over the final layout (`reports/6_final_clock.png`) |
+| `make signoff` | Rebuilds every level from a clean checkout, runs `signoff run` on `fpa_tile` and `fpa_top`, and the own checks (`make own-checks`). The tile is signed off while the top is built (`SIGNOFF_JOBS`, 3 by default). A release passes `SIGNOFF_FLAGS=--release` |
 | `make own-checks-bad` | Runs every own check on inputs made bad on purpose, and passes when each fails as it should |
 
 Every stage of the flow saves a database under `build/` and is rebuilt only
