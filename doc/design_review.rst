@@ -308,7 +308,7 @@ script that gives each figure.
        is in the run record.
      - sign-off ``lock`` on the folded sources, ``make cases``, the diff in the
        run record
-     - @B1@
+     - passes: ``lock`` passes at both levels in run r13a, and ``make cases`` regenerates ``tests/cases/`` unchanged. The diff is in the record of release 1.3
    * - B2
      - The scan-input derivation named drivers that do not exist. No tile
        scan input is driven by another tile: inputs 0 and 2 come from the
@@ -320,7 +320,7 @@ script that gives each figure.
        and it stays at or below 9 ps.
      - sign-off ``sdc`` at the tile, flat ``shift`` hold at every tile's scan
        inputs (``scripts/check_flat_timing.py``)
-     - @B2@
+     - passes at the tile: ``sdc`` passes in run r13a with 0 ps on ``scan_in*`` in both modes. Flat ``shift`` hold at the tiles' scan inputs: @FLATB2@
    * - B3
      - The spread target was to be measured by a project script. Sign-off
        already reports ``clock_skew_ns`` over the top's own registers, and a
@@ -329,7 +329,7 @@ script that gives each figure.
      - A ``[[goal]]`` on ``clock_skew_ns`` with a maximum of 30 ps in the top's
        configuration.
      - sign-off ``goals``
-     - @B3@
+     - @B3R@
    * - B4
      - A new implementation cannot promise every figure of release 1.2. Hold
        repair aims at 12 ps before routing and repairs after routing only
@@ -339,7 +339,7 @@ script that gives each figure.
        of releases 1.1 and 1.2, and every figure is recorded beside 1.2's,
        with each worse one explained.
      - the table against release 1.2 in the run record
-     - @B4@
+     - the table in the record of release 1.3
    * - B5
      - ``REVISION`` kept at 1.2's value. Software reads it to tell releases
        apart, and release 1.3 is synthesized again.
@@ -347,7 +347,7 @@ script that gives each figure.
      - Release 1.3 reads 0x0000_0103.
      - ``fpa_top_tb +test=basic`` and ``+test=mass_flag``, which read
        ``REVISION`` and write to it
-     - @B5@
+     - passes in run r13a. With the RTL set back to 0x0000_0102, run ``basic`` fails with ``REVISION: read 00000102, expected 00000103``
    * - F1
      - The scan check's build raced. In the clean ``make -k -j 3`` of
        release 1.2, Verilator's hierarchical build of the top scan bench did
@@ -358,7 +358,7 @@ script that gives each figure.
        only, and builds the tile library before the bench, each with its own
        ``-j``.
      - ``check-scan`` from empty folders under ``make -j 3`` beside another job
-     - @F1@
+     - passes: ``check-scan`` passed 94 items from empty folders under ``make -j 3`` beside another job in six runs. @F1R@
    * - F2
      - The record of release 1.2 gave 6,035 synthesized cells for the patched
        RTL, while sign-off's ``synth_cells`` read 6,056.

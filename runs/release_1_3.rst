@@ -5,7 +5,7 @@ Release 1.3 implements the top again from sources that hold release 1.2's
 function, with ``REVISION`` at 0x0000_0103. The tile is implemented again
 because its scan-input constraint changed. The top's compute-clock tree is
 balanced at SS and FF together and once more on the routed layout, which
-brings the spread of the top's own registers from 49.0 ps to @SKEW@ ps.
+brings the spread of the top's own registers from 49.0 ps to 26.0 ps.
 Release 1.3 is commit ``c8b9080``, from which ``make signoff
 SIGNOFF_FLAGS=--release`` ran once in a clean checkout with an empty
 ``build/`` and 6 threads (run release-1.3).
@@ -13,8 +13,8 @@ SIGNOFF_FLAGS=--release`` ran once in a clean checkout with an empty
 .. list-table::
    :header-rows: 1
 
-   * - Routed top of release 1.3
-     - Compute clock, delay cells' nets in yellow
+   * - Routed top of release 1.3 (run tree-h)
+     - Compute clock, delay cells' nets in yellow (run tree-h)
    * - .. image:: images/top_release_1_3.png
           :width: 220
      - .. image:: images/top_release_1_3_clock.png
@@ -141,7 +141,7 @@ the same figure as sign-off (32.9 ps in run r13a).
        front of the early leaves chosen on the extracted parasitics, and a
        delay on the tile tree's trunk
      - as r13a
-     - @ROUTED@
+     - 19.2 / 26.0 ps (TT 18.9 ps), setup +66.5 ps, hold +5.3 ps (sign-off of run tree-h)
 
 Extraction moved the leaves of ``clkbuf_3_7_0``, whose wires run 60 to 120 um,
 29 to 33 ps earlier than the tree stage's estimate at SS, and the other leaves
@@ -158,14 +158,118 @@ channels (run tree-f, sign-off ``ir`` against 1.5%). The tile tree's trunk
 now gets a copy of the root buffer and one ``BUFx12`` instead (run tree-h on
 r13a's layout, and run release-1.3).
 
-@TREE_RESULT@
+Sign-off's timing of run tree-h, which is r13a's layout through detailed
+routing with the ECO stage of ``c8b9080``, reads the spread of the top's
+registers as 19.2 ps at SS, 18.9 ps at TT and 26.0 ps at FF, under the goal of
+30 ps at each. Read with sign-off's parasitics, the tile clock pins arrive
+from 239.2 to 250.3 ps at SS (spread 11.1 ps) and from 176.4 to 183.0 ps at
+FF, and the tile registers are due at 425.5 ps (SS) and 297.5 ps (FF), so the
+top's registers (mean 409.5 and 287.5 ps) now stand 16.0 and 10.0 ps before
+them, against 23.8 and 11.7 ps after them in release 1.2. The latest tile pin,
+``u_tile_5``, misses the 250 ps insertion limit by 0.3 ps, because the trunk
+delay was sized for the offset and the middle row already arrived latest.
+
+The flow's own extraction reading loses the parasitics of nets that share
+their name with an instance, which ``add_delay`` gives each delay cell's
+output. Its tree report after the ECO stage therefore read the tile pins
+about 57 ps too early in run tree-h (``clk_tile_trunk`` had no wire), and the
+figures above are sign-off's.
 
 Release 1.3 against release 1.2
 -------------------------------
 
 Release 1.2's figures are those of its ECO'd top in run release-1.2.
 
-@TABLE@
+The tile's figures come from run r13a, whose tile is built from the same
+sources and settings as release 1.3's. The top's come from run tree-h where
+the ECO stage changes them (sign-off timing, clocks, IR without a bench run's
+activity, and placement) and from run r13a otherwise. Run release-1.3 builds
+the same layouts, and the README names its figures once it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Worst path, or why it is worse
+   * - Tile setup at SS
+     - +49.4 ps
+     - +51.7 ps
+     - ``s2_leading[1]`` to ``accumulator_q[34]``, both releases
+   * - Tile hold at FF
+     - +7.7 ps
+     - +7.6 ps
+     - ``u_result/in_data[46]`` to ``in_data[11]`` (scan hop), both releases.
+       0.06 ps worse, from the new scan-input repair beside it
+   * - Top setup at SS
+     - +104.5 ps (``rst_n`` to the reset synchronizer)
+     - +66.5 ps
+     - ``scan_in[1]`` to ``u_tile_0/scan_in[2]`` in ``func`` mode, which times
+       the scan ports at half the period. Its input buffer (``BUFx2``) drives
+       24 fF and 250 ps of repeated wire to tile 0 in this placement
+   * - Top hold at FF
+     - +8.0 ps
+     - +5.3 ps
+     - ``u_list_buffer.sram_address[11]`` to SRAM 3's ``addr_in[3]``. The
+       post-route repair keeps every path at 5 ps or more on its own
+       extraction, and the new tree left this one at 5.3 ps
+   * - Spread of the top's registers, SS / TT / FF
+     - 28.5 / 34.7 / 49.2 ps
+     - 19.2 / 18.9 / 26.0 ps
+     - goal 30 ps
+   * - Tile clock pins at SS
+     - 187.5 to 194.5 ps
+     - 239.2 to 250.3 ps, spread 11.1 ps
+     - the trunk delay. ``u_tile_5`` misses 250 ps by 0.3 ps
+   * - Top's registers against the tile registers, SS / FF
+     - +23.8 / +11.7 ps
+     - -16.0 / -10.0 ps
+     - sign-off parasitics, tile insertion from the tile's views
+   * - Worst clock-pin slew at TT
+     - 36.4 ps
+     - 53.1 ps (r13a and tree-h)
+     - ``u_list_buffer.sram_write[0]``. The new tree's leaves carry more
+       registers behind their delay cells; the limit is 60 ps
+   * - Hold-repair cells (limits 540 a tile, 717 in the top)
+     - tile 540, top 717
+     - tile 543, top 724
+     - tile: scan inputs 4 to 7 cells, from the 0 ps minimum. Top: ports 148
+       to 144, scan inputs 10 to 6, scan hops 17 to 18, internal 413 to 426,
+       and one cell of the ECO stage. Both miss their limits
+   * - Power at the workload
+     - 182.48 mW, tile 14.22 mW
+     - 182.88 mW (r13a), tile 14.23 mW
+     - the ECO stage's 80 clock cells and one hold buffer are not in this figure
+   * - IR drop, top VSS / VDD
+     - 1.294 / 1.246%
+     - 1.365 / 1.250% (r13a)
+     - the east registers' corner (``u_east.east_data[59]``)
+   * - Synthesized top
+     - 6,056 cells
+     - 6,010 cells, 5,631 logic cells and 1,618 registers
+     - a new synthesis of the folded sources
+   * - Cells over both levels
+     - 384,009
+     - 383,967 (r13a)
+     -
+   * - Mutants caught, all and control, top
+     - 93.3% and 90%
+     - 90.0% and 90.0%
+     - a new draw on the folded RTL, above 85% and 70%
+   * - Line and branch coverage, top
+     - 99.9% and 99.7%
+     - 99.9% and 99.7%
+     -
+   * - Scan chains of the top
+     - 24 (``clk``, 1,475), 25 (``reg_clk``, 143), longest 2,271
+     - the same
+     - every chain shifts (r13a)
+
+The worst hold path of the ECO'd top moved by 0.04 ps in release 1.2 although
+the ECO did not touch it, and its cause was not traced. Release 1.3 has a new
+tree and a different worst path, so the question no longer applies.
 
 Scan check build race
 ---------------------
@@ -189,4 +293,13 @@ release-1.3 under ``make -k -j 3``.
 Not checked
 -----------
 
-@NOTCHECKED@
+- Run release-1.3 had not finished when this record was written. Flat timing
+  across the hierarchy, SLVT share, channels and IR with the bench's activity
+  are not yet read on the ECO'd layout of release 1.3. Run r13a's flat check
+  failed hold at FF (-6.5 ps at ``west_data[125]``), which the trunk delay
+  addresses.
+- The trunk's length (one delay cell) is a setting from run tree-g, not
+  chosen in the run, because the flow's extraction reading cannot time the
+  rewired trunk.
+- The tile misses its hold-cell limit by 3 cells and the top by 7, and the
+  latest tile pin misses 250 ps by 0.3 ps.

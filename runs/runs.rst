@@ -375,3 +375,51 @@ sources the run used.
      - 0
      - tile 4,648.3, top 1,625.3, ECO'd top 1,629.5
      - :doc:`release_1_2`
+   * - tree-a to tree-d
+     - top tree stage on the folded sources, release 1.2's tile views
+     - 36a42f6 to d7ba3f9 (working copies)
+     - tree built; spreads at SS/FF 38.1/38.3 (a), 18.9/20.6 (b), 20.0/17.2
+       (c), 36.5/18.4 ps (d, TT 24.7 ps)
+     - not read
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - :doc:`release_1_3`
+   * - r13a
+     - tile and top, ``make signoff`` of ``d7ba3f9``
+     - d7ba3f9
+     - tile ``SIGNOFF PASS``; top ``SIGNOFF FAIL`` on ``goals``
+       (``clock_skew_ns`` 32.9 ps) and ``record``; own checks: flat hold
+       -6.5 ps at FF
+     - tile +51.7, top +37.1
+     - 0
+     - tile +7.6, top +5.7 (FF)
+     - 0
+     - 0
+     - tile 4,648.7, top 1,641.8
+     - :doc:`release_1_3`
+   * - tree-b2
+     - top flow of tree-b to GDS on r13a's tile
+     - 36a42f6 (tree-b's leaf balance)
+     - final; spread 36.0/25.4 ps at SS/FF
+     - +71.8
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - not read
+     - :doc:`release_1_3`
+   * - tree-e to tree-h
+     - top ECO stage on r13a's routed top
+     - d817bc3 (e), f7eb07c (f), c8b9080 (h); tree-g stopped on EST-0104
+     - e: 19.0/26.2 ps, tiles 46.0/32.7 ps early; f: sign-off ``ir`` 1.88%;
+       h: sign-off spread 19.2/18.9/26.0 ps at SS/TT/FF
+     - h +66.5 (sign-off)
+     - 0
+     - h +5.3 (FF, sign-off)
+     - 0
+     - 0
+     - h 1,648.5
+     - :doc:`release_1_3`
