@@ -12,7 +12,7 @@ a register block on its own 200 MHz clock. While a list streams, the array
 performs 12 interactions per cycle, bit for bit as the reference model in
 `model/` computes them.
 
-<img src="runs/images/top_release_1_2_eco.png" width="260" alt="Routed fpa_top of release 1.2 with its twelve tiles, the ECO's cells and nets highlighted">
+<img src="runs/images/top_release_1_3_clock.png" width="260" alt="Compute clock of the release 1.3 top over its twelve tiles, delay cells' nets in yellow (run tree-h)">
 
 The specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`, the rounding of every step in `doc/arithmetic.rst`, the
@@ -21,28 +21,33 @@ design review in `doc/design_review.rst` and the integration notes in
 
 ## Status
 
-**Release 1.2 (commit `d2b5d87`) is the signed-off release.** Release 1.3,
-whose sources hold release 1.2's function with `REVISION` at 0x0000_0103,
-is commit `c8b9080`, and its release run (`make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout) has not finished yet. Until it
-has, release 1.3 is not signed off, and the figures below are release 1.2's
-from run release-1.2. Run r13a, a full build of `d7ba3f9`, passed every
-sign-off check of the tile and every check of the top but two: `goals`
-(`clock_skew_ns` 32.9 ps against 30) and `record`. The ECO stage of
-`c8b9080` was added for them (`runs/release_1_3.rst`).
+**Release 1.2 (commit `d2b5d87`) is the signed-off release.** Release 1.3 is
+commit `c8b9080`. Its sources hold release 1.2's function with `REVISION` at
+0x0000_0103, its tile has the derived scan-input constraint, and its top has a
+compute-clock tree balanced at SS and FF and again on the routed layout. Its
+release run (run release-1.3, one `make signoff SIGNOFF_FLAGS=--release` from
+a clean checkout) had not finished when this README was written, so release
+1.3 is not signed off yet, and the table below still gives release 1.2's
+figures from run release-1.2. Release 1.3's figures so far come from run r13a
+(a full build of `d7ba3f9`, whose tile and top layouts up to detailed routing
+are release 1.3's) and run tree-h (the ECO stage of `c8b9080` on r13a's routed
+top), and are in `runs/release_1_3.rst`. There, sign-off reads the spread of
+the top's own registers as 19.2, 18.9 and 26.0 ps at SS, TT and FF (goal 30 ps;
+release 1.2: 49.2 ps at FF), setup +66.5 ps and hold +5.3 ps.
 
 | Release | Commit | What changed |
 |---|---|---|
 | 1.0 | `f96f4fd` | First sign-off of both levels (`runs/release_1_0.rst`) |
 | 1.1 | `04d8063` | Hold repair cut from 3,034 to 540 cells a tile and from 3,241 to 717 in the top: scan chains restitched along the clock leaves, a chain-input minimum of 9 ps derived from the sending tile, delay cells for hold repair, a top hold margin of 12 ps. Tile outline 65.34 x 130.68 um. Power 14.22 mW a tile and 182.5 mW in all. The top now repeats exactly from a clean checkout (`runs/top_repeat.rst`) |
 | 1.2 | `d2b5d87` | ECO on release 1.1's routed top: `STATUS` bit 6 (`NONFINITE_MASS`, a list entry with an Inf or NaN mass accepted on the west link) and `REVISION` at 0x014 (0x0000_0102), and `STATUS` bits 2 to 6 now read 0 in the first cycle of a compute reset too. 34 cells added, none moved, 99 nets rerouted. The tile, ports and pins are those of 1.1 (`runs/release_1_2.rst`) |
+| 1.3 | `c8b9080` (release run not finished) | Release 1.2's function in the sources (`REVISION` 0x0000_0103). The tile's scan inputs take a derived minimum input delay of 0 ps. The top's tree takes SLVT delay cells chosen at SS and FF, and the ECO stage delays early leaves and the tile tree's trunk on the routed layout. Rebuild from its own commit with `make signoff` (`runs/release_1_3.rst`) |
 
-No release carries a git tag. The RTL is frozen at commit `eb7bac7` (see the
-RTL freeze section of the specification), and `rtl/`, `tb/` and
-`tests/cases/` are those of release 1.0. Release 1.2's changes to the RTL,
-model, testbench and bench vectors are the patch `eco/release_1_2.patch`,
-which make applies to a copy in `build/fpa_top_eco/source`, so that make still
-rebuilds release 1.1 from the same checkout.
+No release carries a git tag. Each release rebuilds from its own commit with
+`make signoff SIGNOFF_FLAGS=--release` in a clean checkout: 1.0 from
+`f96f4fd`, 1.1 from `04d8063`, 1.2 (tile, release 1.1's top and the ECO) from
+`d2b5d87`, and 1.3 from `c8b9080`. Main no longer builds the ECO of release
+1.2; its patch is folded into `rtl/`, `tb/`, `model/` and `tests/cases/` (see
+the RTL freeze section of the specification).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,52 +85,47 @@ was padded or cut to meet the estimate of about 340,000 cells in all.
 
 The hand-off views are built by `make views` into `build/views/` (GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and the SDC of the `func` and `shift`
-modes for each level), and those of the ECO'd top by `make eco-views` into
-`build/views/fpa_top_eco/` with the top's file names. `doc/integration.rst`
+modes for each level). `doc/integration.rst`
 lists them and gives the pins, budgets, clock insertion, power hookup, resets and scan chains.
 
-What is open: no target. Known limits of release 1.2, most of them carried
-from release 1.1:
+What is open: release 1.3's release run, and with it every release 1.3
+figure that only that run reads on the ECO'd layout (flat timing across the
+hierarchy, SLVT share, channels, power and IR with the bench's activity). Known
+limits of release 1.3, from runs r13a and tree-h:
 
-- The flat hold margin is thin: +1.5 ps on the top's input `west_data[124]`
-  on the ECO'd top, +0.8 ps in release 1.1 and +4.8 ps (a scan hop in tile 0)
-  in release 1.0. The top's own
-  sign-off reads every path at +8.0 ps or more, because there the port budget
-  counts from the register nearest the top's own mean clock arrival, and in
-  the flat run from the register nearest the mean over both levels. It meets
-  the limit.
-- The top's own register tree still spreads 28.5 ps at SS and 49.0 ps at FF
-  in its final tree report, and 413 of the top's 717 hold-repair cells sit on
-  internal paths because of it. No change was made to that tree.
-- Repeatability was shown at 6 threads only. On one machine runs r11a and
-  r11b, and the release run against run x2, gave identical builds. On a second
-  machine a clean `make signoff SIGNOFF_FLAGS=--release` of `04d8063`, also at
-  6 threads, passed in one invocation (about 2 hours) with every figure in the
-  table above. Other thread counts were not tried.
-- The comment on the scan inputs in `constraints/fpa_tile.func.sdc` says that
-  they get the same minimum input delay as the chain inputs, but the file sets
-  4 ps on `scan_in*` against 9 ps on the chain inputs. The 4 ps is the figure
-  that `constraints/fpa_tile.shift.sdc` derives for the scan inputs (34 ps of
-  clock-to-output at FF less 15 ps of pin skew and 15 ps of derate). The
-  smaller minimum can only add hold repair at the tile's scan inputs. The tile
-  is frozen in this release, so the file stays as it is until a base-layer
-  release corrects it.
-- Release 1.0 still builds from its own commit: `make views` in a clean
-  checkout of `f96f4fd` (run rebuild-1.0) gave 3,034 hold buffers a tile and
-  3,241 in the top, tile insertion of 197.1 to 230.7 ps at SS and top hold of
-  +11.7 ps at FF in the flow's final reports, as in release 1.0. Sign-off was
-  not run on that build.
+- Hold-repair cells miss the job limits: 543 a tile against 540 (the 0 ps
+  scan-input minimum needs 7 cells at the scan inputs where 4 ps needed 4)
+  and 724 in the top against 717 (internal paths 413 to 426).
+- The latest tile clock pin, `u_tile_5`, arrives at 250.3 ps at SS against
+  the 250 ps limit, after the trunk delay of the ECO stage. The pins spread
+  11.1 ps.
+- The trunk delay is one cell by setting (`top_trunk_delay_cells`, from run
+  tree-g), not chosen in the run, because the flow's extraction reading loses
+  the parasitics of nets that share their name with an instance, as each
+  delay cell's output net does. For the same reason the flow's own tree
+  reports after the ECO stage differ from sign-off's, and sign-off is the
+  judge of the tree.
+- The ECO stage now always routes incrementally (the leaf delays), which adds
+  about 20 minutes to the top's flow at 6 threads.
+- Run r13a's flat check failed hold at FF (-6.5 ps at `west_data[125]`),
+  with the top's registers 32 to 46 ps after the tiles'. Run tree-h sets them
+  10 to 16 ps before, but flat timing was not run on it.
+- Repeatability was shown at 6 threads only.
 
-- The ECO's detailed route passes over the whole die each iteration, so the
-  stage takes about 23 minutes at 6 threads for 34 cells. Sign-off's `frozen`
-  check does not compare fill and decap cells, so the 40 that the ECO removed
-  are listed in the stage's report `eco_removed_fill.txt`, not under
-  `except`.
+Known limits of release 1.2, which stays the signed-off release:
+
+- In a clean `make signoff SIGNOFF_FLAGS=--release` of `d2b5d87` at 6 threads
+  on a second machine, `own-checks-eco` failed in check-scan: Verilator's
+  hierarchical build of the top scan bench did not link (`undefined reference
+  to fpa_tile_protectlib_create`), a race in the build under `make -k -j 3`.
+  The same check passed alone (94 items), and every sign-off passed.
+  `scripts/check_scan.py` orders that build from release 1.3 on.
+- The flat hold margin is thin: +1.5 ps on the top's input `west_data[124]`.
+- The top's own registers spread 49.2 ps at FF.
+- The tile's scan inputs had a minimum input delay of 4 ps against a comment
+  that said 9 ps.
 - One mutant of the new logic survives a hand-made mutation run: the compute
-  reset of `u_status.events[4]`. A stale bit can only reach the register side
-  in the first snapshot after a compute reset, which the register side drops
-  while it still sees `COMPUTE_RESET`. Bits 2 to 5 behave the same. Sign-off's
-  own draw of mutants left no survivor in the new logic.
+  reset of `u_status.events[4]`, which by reasoning cannot reach `STATUS`.
 
 Every own check has been seen to fail on a bad input (`make own-checks-bad`,
 record in `runs/own_checks_bad_inputs.rst`). The flow's own IR estimate
@@ -144,7 +144,7 @@ only), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, `signoff run --early` on the placed tile and the synthesized top, (14 minutes 17 seconds with an empty HOME on 15 cores at `d7ba3f9`, with the top's detailed route running beside it; 12 minutes 16 seconds at `0253349` with release 1.2's patched-top bench). It ends by naming the steps that passed and those that failed |
+| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, `signoff run --early` on the placed tile and the synthesized top (14 minutes 17 seconds with an empty HOME on 15 cores at `d7ba3f9`, with the top's detailed route running beside it; 12 minutes 16 seconds at `0253349` with release 1.2's patched-top bench). It ends by naming the steps that passed and those that failed |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
 | `make tile-place`, `tile-eco`, `tile-final`, `tile-views` | Tile flow to placement, through the post-route ECO, to GDS, and its hand-off views |
 | `make top-place`, `top-eco`, `top-final`, `top-views` | Top flow on the tile's views. `top-final` also rewrites `signoff/fpa_top.bumps.toml` from the final layout |
@@ -157,7 +157,9 @@ Every stage of the flow saves a database under `build/` and is rebuilt only
 when the content of its inputs changes. The thread count (`FLOW_THREADS`, 6 by
 default) counts as an input, because results differ with it. Detailed routing
 writes its database and then extracts it, and the ECO stage (`5_3_eco`) times
-that extraction at SS and FF. When hold misses a 5 ps margin, setup misses or
-any slew or capacitance limit is broken, it repairs with every existing cell
-locked, removes the wires of the changed nets and routes again. Otherwise it
-passes the database through. In run release-1.1 the tile took 39 minutes to its views, the top 30 minutes, the tile's sign-off 8 minutes, the top's 44 minutes and the own checks 14 minutes, 2 hours 15 minutes in all. In run release-1.2, with the tile's sign-off beside the top's flow and the top's sign-off beside the ECO, the whole `make signoff` took 2 hours 10 minutes, of which the ECO stage took 23 minutes and the ECO'd top's sign-off 48 minutes.
+that extraction at SS and FF. At the tile, when hold misses a 5 ps margin, setup
+misses or any slew or capacitance limit is broken, it repairs with every
+existing cell locked, removes the wires of the changed nets and routes again,
+and otherwise passes the database through. At the top it always puts delay
+cells in front of the early register leaves and on the tile tree's trunk, and
+routes them with the repair. In run release-1.1 the tile took 39 minutes to its views, the top 30 minutes, the tile's sign-off 8 minutes, the top's 44 minutes and the own checks 14 minutes, 2 hours 15 minutes in all. In run release-1.2, with the tile's sign-off beside the top's flow and the top's sign-off beside the ECO, the whole `make signoff` took 2 hours 10 minutes, of which the ECO stage took 23 minutes and the ECO'd top's sign-off 48 minutes.
