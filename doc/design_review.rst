@@ -320,7 +320,7 @@ script that gives each figure.
        and it stays at or below 9 ps.
      - sign-off ``sdc`` at the tile, flat ``shift`` hold at every tile's scan
        inputs (``scripts/check_flat_timing.py``)
-     - passes at the tile: ``sdc`` passes in run r13a with 0 ps on ``scan_in*`` in both modes. Flat ``shift`` hold at the tiles' scan inputs: @FLATB2@
+     - passes at the tile: ``sdc`` passes in run r13a with 0 ps on ``scan_in*`` in both modes. Flat ``shift`` hold at the tiles' scan inputs: +5.2 ps at FF, worst over every path of the flat layout, in run release-1.3
    * - B3
      - The spread target was to be measured by a project script. Sign-off
        already reports ``clock_skew_ns`` over the top's own registers, and a
@@ -329,7 +329,7 @@ script that gives each figure.
      - A ``[[goal]]`` on ``clock_skew_ns`` with a maximum of 30 ps in the top's
        configuration.
      - sign-off ``goals``
-     - @B3R@
+     - passes in run release-1.3: 26.0 ps (32.9 ps in run r13a, which failed)
    * - B4
      - A new implementation cannot promise every figure of release 1.2. Hold
        repair aims at 12 ps before routing and repairs after routing only
@@ -358,7 +358,7 @@ script that gives each figure.
        only, and builds the tile library before the bench, each with its own
        ``-j``.
      - ``check-scan`` from empty folders under ``make -j 3`` beside another job
-     - passes: ``check-scan`` passed 94 items from empty folders under ``make -j 3`` beside another job in six runs. @F1R@
+     - passes: ``check-scan`` passed 94 items from empty folders under ``make -j 3`` beside another job in six runs. In run release-1.3 ``own-checks`` passed check-scan under ``make -k -j 3``
    * - F2
      - The record of release 1.2 gave 6,035 synthesized cells for the patched
        RTL, while sign-off's ``synth_cells`` read 6,056.

@@ -8,7 +8,11 @@ balanced at SS and FF together and once more on the routed layout, which
 brings the spread of the top's own registers from 49.0 ps to 26.0 ps.
 Release 1.3 is commit ``c8b9080``, from which ``make signoff
 SIGNOFF_FLAGS=--release`` ran once in a clean checkout with an empty
-``build/`` and 6 threads (run release-1.3).
+``build/`` and 6 threads (run release-1.3, 2 hours 43 minutes). It gave
+``SIGNOFF PASS`` for ``fpa_tile`` and ``fpa_top`` and passed every own check.
+Its tile and top stage reports equal those of runs r13a and tree-h file for
+file (the tree, timing and ECO reports were compared), so the figures of those
+runs below are release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -180,11 +184,7 @@ Release 1.3 against release 1.2
 
 Release 1.2's figures are those of its ECO'd top in run release-1.2.
 
-The tile's figures come from run r13a, whose tile is built from the same
-sources and settings as release 1.3's. The top's come from run tree-h where
-the ECO stage changes them (sign-off timing, clocks, IR without a bench run's
-activity, and placement) and from run r13a otherwise. Run release-1.3 builds
-the same layouts, and the README names its figures once it has passed.
+The figures are those of run release-1.3.
 
 .. list-table::
    :header-rows: 1
@@ -240,11 +240,11 @@ the same layouts, and the README names its figures once it has passed.
        and one cell of the ECO stage. Both miss their limits
    * - Power at the workload
      - 182.48 mW, tile 14.22 mW
-     - 182.88 mW (r13a), tile 14.23 mW
-     - the ECO stage's 80 clock cells and one hold buffer are not in this figure
+     - 183.00 mW, tile 14.23 mW
+     - 80 more clock cells; limit 184.3 mW
    * - IR drop, top VSS / VDD
      - 1.294 / 1.246%
-     - 1.365 / 1.250% (r13a)
+     - 1.324 / 1.250%
      - the east registers' corner (``u_east.east_data[59]``)
    * - Synthesized top
      - 6,056 cells
@@ -252,12 +252,12 @@ the same layouts, and the README names its figures once it has passed.
      - a new synthesis of the folded sources
    * - Cells over both levels
      - 384,009
-     - 383,967 (r13a)
+     - 383,967
      -
    * - Mutants caught, all and control, top
      - 93.3% and 90%
-     - 90.0% and 90.0%
-     - a new draw on the folded RTL, above 85% and 70%
+     - 93.3% and 90% (run r13a's draw gave 90.0% and 90%)
+     -
    * - Line and branch coverage, top
      - 99.9% and 99.7%
      - 99.9% and 99.7%
@@ -265,7 +265,24 @@ the same layouts, and the README names its figures once it has passed.
    * - Scan chains of the top
      - 24 (``clk``, 1,475), 25 (``reg_clk``, 143), longest 2,271
      - the same
-     - every chain shifts (r13a)
+     - every chain shifts
+   * - Flat timing, hold at FF / setup at SS
+     - +1.5 ps (``west_data[124]``) / +49.4 ps
+     - +5.2 ps (SRAM 3 ``addr_in[3]``) / +7.8 ps (``scan_in[1]`` to tile 0)
+     - setup: the scan port path of the table's top setup row, timed against
+       the flat mean of both levels' registers
+   * - Flat skew across the hierarchy, SS / FF
+     - 47.5 / 49.2 ps
+     - 45.4 / 30.2 ps
+     - limit 100 ps
+   * - SLVT share, top / tile
+     - 7.58% / 1.12%
+     - 8.10% / 1.12%
+     - the tree's SLVT delay cells; limit 25%
+   * - Channels and hold cells in them
+     - 7.560 to 9.396 um, none
+     - the same
+     -
 
 The worst hold path of the ECO'd top moved by 0.04 ps in release 1.2 although
 the ECO did not touch it, and its cause was not traced. Release 1.3 has a new
@@ -293,11 +310,9 @@ release-1.3 under ``make -k -j 3``.
 Not checked
 -----------
 
-- Run release-1.3 had not finished when this record was written. Flat timing
-  across the hierarchy, SLVT share, channels and IR with the bench's activity
-  are not yet read on the ECO'd layout of release 1.3. Run r13a's flat check
-  failed hold at FF (-6.5 ps at ``west_data[125]``), which the trunk delay
-  addresses.
+- Run r13a's flat check failed hold at FF (-6.5 ps at ``west_data[125]``).
+  The trunk delay of the ECO stage cured it (+5.2 ps in run release-1.3).
+- The flat setup margin is +7.8 ps, on a scan port's functional-mode path.
 - The trunk's length (one delay cell) is a setting from run tree-g, not
   chosen in the run, because the flow's extraction reading cannot time the
   rewired trunk.

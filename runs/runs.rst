@@ -423,3 +423,14 @@ sources the run used.
      - 0
      - h 1,648.5
      - :doc:`release_1_3`
+   * - release-1.3
+     - tile and top, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+     - c8b9080
+     - ``SIGNOFF PASS`` for ``fpa_tile`` and ``fpa_top``, every own check (2 hours 43 minutes)
+     - tile +51.7, top +66.5
+     - 0
+     - tile +7.6, top +5.3 (FF)
+     - 0
+     - 0
+     - tile 4,648.7, top 1,648.5
+     - :doc:`release_1_3`

@@ -21,26 +21,24 @@ design review in `doc/design_review.rst` and the integration notes in
 
 ## Status
 
-**Release 1.2 (commit `d2b5d87`) is the signed-off release.** Release 1.3 is
-commit `c8b9080`. Its sources hold release 1.2's function with `REVISION` at
-0x0000_0103, its tile has the derived scan-input constraint, and its top has a
-compute-clock tree balanced at SS and FF and again on the routed layout. Its
-release run (run release-1.3, one `make signoff SIGNOFF_FLAGS=--release` from
-a clean checkout) had not finished when this README was written, so release
-1.3 is not signed off yet, and the table below still gives release 1.2's
-figures from run release-1.2. Release 1.3's figures so far come from run r13a
-(a full build of `d7ba3f9`, whose tile and top layouts up to detailed routing
-are release 1.3's) and run tree-h (the ECO stage of `c8b9080` on r13a's routed
-top), and are in `runs/release_1_3.rst`. There, sign-off reads the spread of
-the top's own registers as 19.2, 18.9 and 26.0 ps at SS, TT and FF (goal 30 ps;
-release 1.2: 49.2 ps at FF), setup +66.5 ps and hold +5.3 ps.
+**Release 1.3 is commit `c8b9080`, and both levels are signed off.** One
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
+with an empty `build/` (run release-1.3, 6 threads, 2 hours 43 minutes) gave
+`SIGNOFF PASS` for `fpa_tile` and `fpa_top` and passed every own check.
+Release 1.3 holds release 1.2's function in its sources with `REVISION` at
+0x0000_0103, derives the tile's scan-input constraint, and balances the top's
+compute-clock tree at every corner: sign-off reads the spread of the top's own
+registers as 19.2, 18.9 and 26.0 ps at SS, TT and FF against the goal of 30 ps
+(release 1.2: 28.5, 34.7 and 49.2 ps). The record is `runs/release_1_3.rst`,
+and the figures below come from run release-1.3 unless the row says
+otherwise. Nothing is open in `signoff/pending`.
 
 | Release | Commit | What changed |
 |---|---|---|
 | 1.0 | `f96f4fd` | First sign-off of both levels (`runs/release_1_0.rst`) |
 | 1.1 | `04d8063` | Hold repair cut from 3,034 to 540 cells a tile and from 3,241 to 717 in the top: scan chains restitched along the clock leaves, a chain-input minimum of 9 ps derived from the sending tile, delay cells for hold repair, a top hold margin of 12 ps. Tile outline 65.34 x 130.68 um. Power 14.22 mW a tile and 182.5 mW in all. The top now repeats exactly from a clean checkout (`runs/top_repeat.rst`) |
 | 1.2 | `d2b5d87` | ECO on release 1.1's routed top: `STATUS` bit 6 (`NONFINITE_MASS`, a list entry with an Inf or NaN mass accepted on the west link) and `REVISION` at 0x014 (0x0000_0102), and `STATUS` bits 2 to 6 now read 0 in the first cycle of a compute reset too. 34 cells added, none moved, 99 nets rerouted. The tile, ports and pins are those of 1.1 (`runs/release_1_2.rst`) |
-| 1.3 | `c8b9080` (release run not finished) | Release 1.2's function in the sources (`REVISION` 0x0000_0103). The tile's scan inputs take a derived minimum input delay of 0 ps. The top's tree takes SLVT delay cells chosen at SS and FF, and the ECO stage delays early leaves and the tile tree's trunk on the routed layout. Rebuild from its own commit with `make signoff` (`runs/release_1_3.rst`) |
+| 1.3 | `c8b9080` | Release 1.2's function in the sources (`REVISION` 0x0000_0103). The tile's scan inputs take a derived minimum input delay of 0 ps. The top's tree takes SLVT delay cells chosen at SS and FF, and the ECO stage delays early leaves and the tile tree's trunk on the routed layout. Rebuild from its own commit with `make signoff` (`runs/release_1_3.rst`) |
 
 No release carries a git tag. Each release rebuilds from its own commit with
 `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: 1.0 from
@@ -52,27 +50,27 @@ the RTL freeze section of the specification).
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Bit-exact results against the model | every result | every bench run passes at both levels, on the RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
-| Size | about 340,000 cells | 384,009 cells over both levels (12 tiles of 31,528 logic cells and the ECO'd top's 5,673 in its patched synthesis) | sign-off `all_levels_cells` |
+| Size | about 340,000 cells | 383,967 cells over both levels (12 tiles of 31,528 logic cells and the top's 5,631, from a synthesis of 6,010 cells) | sign-off `all_levels_cells` |
 | Throughput while a list streams | 12 interactions per cycle | 12.0000 | top bench run `workload` |
 | Mutants caught, all and control logic | 85% and 70% | tile 93% and 90%, top 93% and 90% | sign-off `mutants` |
 | Line and branch coverage | 90% | tile 100% and 100%, top 99.9% and 99.7% | sign-off `coverage`, also in CI |
-| Setup at SS, 850 MHz | slack >= 0 | tile +49.4 ps, top +104.5 ps (release 1.1: +104.3 ps) | sign-off |
-| Hold at FF | slack >= 0 | tile +7.7 ps, top +8.0 ps (7.97, release 1.1: 8.01) in both modes | sign-off |
-| Flat timing across the hierarchy (both modes, SS and FF) | slack >= 0, skew 100 ps | setup +49.4 ps, hold +1.5 ps (input `west_data[124]` to `u_west.pin_data[124]`), skew 47.5 ps at SS and 49.2 ps at FF, all 33 chain hops and row turns met (hold +34.8 ps at worst); release 1.1 read hold +0.8 ps and skew 47.3 and 49.0 ps | `scripts/check_flat_timing.py` |
-| Tile clock insertion at SS | 250 ps | 196.8 to 225.9 ps, mean 213.4 ps | flow report, sign-off mean |
-| Top insertion to the tile pins at SS, and their spread | 250 ps, 15 ps | 187.5 to 194.5 ps, spread 7.0 ps | flow report |
-| SLVT share of cells | 25% per level | tile 1.12%, top 7.58% | `scripts/check_metrics.py` |
+| Setup at SS, 850 MHz | slack >= 0 | tile +51.7 ps, top +66.5 ps (`scan_in[1]` to tile 0's `scan_in[2]` in `func` mode; release 1.2: +104.5 ps) | sign-off |
+| Hold at FF | slack >= 0 | tile +7.6 ps, top +5.3 ps (SRAM 3's `addr_in[3]`; release 1.2: +8.0 ps) in both modes | sign-off |
+| Flat timing across the hierarchy (both modes, SS and FF) | slack >= 0, skew 100 ps | setup +7.8 ps (`scan_in[1]` to tile 0), hold +5.2 ps (SRAM 3's `addr_in[3]`), skew 45.4 ps at SS and 30.2 ps at FF, all 33 chain hops and row turns met (hold +31.8 ps at worst); release 1.2 read setup +49.4, hold +1.5 and skew 47.5 and 49.2 ps | `scripts/check_flat_timing.py` |
+| Tile clock insertion at SS | 250 ps | 196.2 to 226.8 ps, mean 213.7 ps | flow report of the final stage |
+| Top insertion to the tile pins at SS, and their spread | 250 ps, 15 ps | 239.2 to 250.3 ps, spread 11.1 ps, with sign-off's parasitics on the layout of run tree-h, which equals release 1.3's (the latest pin misses by 0.3 ps) | own STA reading |
+| SLVT share of cells | 25% per level | tile 1.12%, top 8.10% | `scripts/check_metrics.py` |
 | Tile outline | 58% utilization within 2 points, height = 2 x width | 57.76%, 65.34 x 130.68 um (8,539 um2, goal 7,980 to 9,150) | sign-off `goals`, `scripts/check_metrics.py` |
 | Register-file peak placement density | 80% | 72.5% | `scripts/check_metrics.py` |
-| Top channels, and hold buffers in them | at most 10 um, none | 7.560 to 9.396 um, 0 of 717 hold-repair cells, the ECO added none there | `scripts/check_metrics.py` |
-| Hold-repair cells (release 1.1 targets) | 1,500 a tile, 1,600 in the top | tile 540, top 717 | `scripts/hold_breakdown.tcl` |
-| Static IR drop | tile 0.5%, top 1.5% | tile VDD 0.317%, VSS 0.308%; top VDD 1.246%, VSS 1.294% | sign-off |
-| Power at the sustained workload | 15.3 mW a tile, 195.0 mW in all (release 1.1 targets) | tile 14.22 mW, top 182.48 mW with the tiles and SRAMs (release 1.1: 182.475 mW, release 1.2 limit 182.5 mW + 1%) | sign-off `power` |
-| Slew, capacitance and clock slew | Liberty limits, 60 ps clock slew at TT | within limits; worst slew 243.5 ps (tile) and 296.1 ps (top, release 1.1: 295.6 ps) at SS against 320 ps, clock slew 29.7 ps (tile) and 36.4 ps (top) | sign-off `electrical`, `clocks` |
-| ECO: cells added and moved, nets rerouted (release 1.2 goals) | at most 200, 0, at most 1,000 | 34 added, 0 moved, 0 resized, 0 removed, 99 nets rerouted | sign-off `frozen`, `goals` |
+| Top channels, and hold buffers in them | at most 10 um, none | 7.560 to 9.396 um, 0 of 724 hold-repair cells | `scripts/check_metrics.py` |
+| Hold-repair cells (release 1.1 and 1.2 limits) | 540 a tile, 717 in the top | tile 543, top 724 (both missed) | `scripts/hold_breakdown.tcl` |
+| Static IR drop | tile 0.5%, top 1.5% | tile VDD 0.318%, VSS 0.309%; top VDD 1.250%, VSS 1.324% | sign-off |
+| Power at the sustained workload | 15.3 mW a tile, 184.3 mW in all | tile 14.23 mW, top 183.00 mW with the tiles and SRAMs (release 1.2: 182.48 mW) | sign-off `power` |
+| Slew, capacitance and clock slew | Liberty limits, 60 ps clock slew at TT | within limits; worst slew 242.1 ps (tile) and 274.7 ps (top) at SS against 320 ps, clock slew 29.7 ps (tile) and 53.1 ps (top, release 1.2: 36.4 ps) | sign-off `electrical`, `clocks` |
+| Spread of the top's compute-clock registers (goal of this release) | 30 ps at each corner | 19.2 ps at SS, 18.9 ps at TT, 26.0 ps at FF | sign-off `goals` (`clock_skew_ns`) |
 | DRC, LVS and routing | clean | 0 router violations, drc and lvs pass at both levels, `levels` passes at the top | sign-off |
 | Scan | every chain shifts, at most 2,500 flip-flops | tile 4 chains of 1,135 and 1,136 flip-flops, top 26 chains, longest 2,271, the top's own chains 24 (`clk`, 1,475) and 25 (`reg_clk`, 143) each of one clock, every chain shifts at both levels | `scripts/check_scan.py` |
-| No control output unknown after reset | none | none, on the RTL and on the final netlists of the tile and the ECO'd top | `scripts/check_reset_x.py` |
+| No control output unknown after reset | none | none, on the RTL and on the final netlists of the tile and the top | `scripts/check_reset_x.py` |
 
 Paths that touch the SRAMs are timed with the kit's typical-only SRAM view and
 a 10% derate at every corner, so their slacks at the top are estimates, as are
@@ -88,10 +86,7 @@ Liberty at SS, TT and FF, netlist, SPEF and the SDC of the `func` and `shift`
 modes for each level). `doc/integration.rst`
 lists them and gives the pins, budgets, clock insertion, power hookup, resets and scan chains.
 
-What is open: release 1.3's release run, and with it every release 1.3
-figure that only that run reads on the ECO'd layout (flat timing across the
-hierarchy, SLVT share, channels, power and IR with the bench's activity). Known
-limits of release 1.3, from runs r13a and tree-h:
+What is open: no sign-off item. Known limits of release 1.3:
 
 - Hold-repair cells miss the job limits: 543 a tile against 540 (the 0 ps
   scan-input minimum needs 7 cells at the scan inputs where 4 ps needed 4)
@@ -107,12 +102,11 @@ limits of release 1.3, from runs r13a and tree-h:
   judge of the tree.
 - The ECO stage now always routes incrementally (the leaf delays), which adds
   about 20 minutes to the top's flow at 6 threads.
-- Run r13a's flat check failed hold at FF (-6.5 ps at `west_data[125]`),
-  with the top's registers 32 to 46 ps after the tiles'. Run tree-h sets them
-  10 to 16 ps before, but flat timing was not run on it.
+- Flat setup is +7.8 ps, on the scan port `scan_in[1]` to tile 0 in
+  `func` mode, and flat hold +5.2 ps.
 - Repeatability was shown at 6 threads only.
 
-Known limits of release 1.2, which stays the signed-off release:
+Known limits of release 1.2:
 
 - In a clean `make signoff SIGNOFF_FLAGS=--release` of `d2b5d87` at 6 threads
   on a second machine, `own-checks-eco` failed in check-scan: Verilator's
