@@ -9,6 +9,14 @@ edge and result writeback abuts its east edge. The register port, both clocks,
 both resets and scan use the north edge. You place ``fpa_top`` as one block.
 ``fpa_tile`` is handed over as well, because the top's views refer to it.
 
+Release 1.3 hands over a new ``fpa_tile`` and ``fpa_top`` with the outlines,
+pins and pin order of release 1.2, and the same function and registers except
+``REVISION`` (0x0000_0103). Its top's registers are clocked 16.0 ps (SS) and
+10.0 ps (FF) before the tile registers, and the tile clock pins from 239.2 to
+250.3 ps at SS. Release 1.3's sign-off figures are in its run record
+(``runs/release_1_3.rst``). The figures below were not read again for release
+1.3 where the record does not list them.
+
 Release 1.2 hands over the same ``fpa_tile`` and an ECO'd ``fpa_top`` with
 the same outline, pins and pin order. Its top adds ``STATUS`` bit 6 and the
 ``REVISION`` register (see the interface document), 34 cells and the
