@@ -109,7 +109,7 @@ own-checks-top: signoff-top
 .PHONY: ci ci-tile-function ci-top-function ci-tile-flow ci-top-early
 
 # The function checks and the tile flow run side by side, each with a log of its own.
-CI_SERIAL = model-test check-reset-x check-reset-x-bad
+CI_SERIAL = model-test check-reset-x check-reset-x-bad check-crossings check-crossings-bad
 CI_PARALLEL = ci-tile-function ci-top-function ci-tile-flow
 CI_LATE = ci-top-early
 

@@ -7,7 +7,8 @@ CHECK_TOP_DB ?= build/fpa_top/6_final.odb
 CHECK_SIGNOFF ?= build/signoff
 CHECK_TOP_SIGNOFF ?= $(CHECK_SIGNOFF)/fpa_top
 
-.PHONY: own-checks check-scan check-flat-timing check-metrics check-reset-x check-reset-x-netlist hold-breakdown
+.PHONY: own-checks check-scan check-flat-timing check-metrics check-reset-x check-reset-x-netlist hold-breakdown \
+  check-crossings
 
 # Four-state reset on the RTL, and on the final netlists
 CHECK_TILE_NETLIST ?= build/fpa_tile/6_final.v
@@ -21,6 +22,12 @@ check-reset-x-netlist:
 	$(PYTHON) scripts/check_reset_x.py --level tile --netlist $(CHECK_TILE_NETLIST) --build $(CHECKS_BUILD)/reset_x_tile
 	$(PYTHON) scripts/check_reset_x.py --level top --netlist $(CHECK_TOP_NETLIST) \
 	  --tile-netlist $(CHECK_TILE_NETLIST) $(if $(CHECK_RTL),--rtl $(CHECK_RTL)) --build $(CHECKS_BUILD)/reset_x_top
+
+# Status and configuration handshakes in a unit bench with delayed crossing wires
+CHECK_CROSSINGS_RTL ?= rtl
+
+check-crossings:
+	$(PYTHON) scripts/check_crossings.py --rtl $(CHECK_CROSSINGS_RTL) --build $(CHECKS_BUILD)/crossings
 
 # Scan shift simulation
 check-scan:
@@ -58,7 +65,8 @@ hold-breakdown:
 # Run every check even after a failure, so that one run reports them all.
 own-checks:
 	@failed=""; \
-	for target in check-reset-x check-reset-x-netlist check-scan check-flat-timing check-metrics hold-breakdown; do \
+	for target in check-reset-x check-reset-x-netlist check-crossings check-scan check-flat-timing check-metrics \
+	    hold-breakdown; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \

@@ -23,7 +23,8 @@ BAD_MISSING = $(BAD_BUILD)/missing/none
 BAD_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 
 .PHONY: own-checks-bad check-tile-floorplan-bad check-top-floorplan-bad check-metrics-bad \
-  check-scan-bad check-scan-bad-clock-mix check-reset-x-bad check-flat-timing-bad hold-breakdown-bad
+  check-scan-bad check-scan-bad-clock-mix check-reset-x-bad check-flat-timing-bad hold-breakdown-bad \
+  check-crossings-bad
 
 # $(call bad_need,FILES) stops when a good input is missing. The good inputs are
 # never prerequisites, because make would then start the flow to build them.
@@ -174,6 +175,25 @@ check-reset-x-bad:
 	$(call bad_check,reset-x-timeout,^check_reset_x: tile: error: iverilog did not finish in 0 s$$,\
 	  $(PYTHON) scripts/check_reset_x.py --level tile --rtl $(BAD_RTL) --timeout 0 --build $(BAD_BUILD)/reset_x/timeout)
 
+# Crossings, with one mended fault put back in a copy of the RTL each
+check-crossings-bad:
+	$(call bad_need,$(BAD_RTL))
+	@mkdir -p $(BAD_BUILD)/crossings
+
+	$(PYTHON) tests/bad_inputs/rtl_reopen_crossing.py $(BAD_RTL) $(BAD_BUILD)/crossings/take_rtl status-take
+	$(call bad_check,crossings-take,^  top_crossing: FAIL. [0-9]+ violations in 1474 placements$$,\
+	  $(PYTHON) scripts/check_crossings.py --rtl $(BAD_BUILD)/crossings/take_rtl --build $(BAD_BUILD)/crossings/take)
+
+	$(PYTHON) tests/bad_inputs/rtl_reopen_crossing.py $(BAD_RTL) $(BAD_BUILD)/crossings/settle_rtl status-settle
+	$(call bad_check,crossings-settle,^  top_crossing: violations: .* copy early [1-9][0-9]*.*$$,\
+	  $(PYTHON) scripts/check_crossings.py --rtl $(BAD_BUILD)/crossings/settle_rtl --build $(BAD_BUILD)/crossings/settle)
+
+	$(call bad_check,crossings-missing,^check_crossings: error: missing file,\
+	  $(PYTHON) scripts/check_crossings.py --rtl $(BAD_MISSING) --build $(BAD_BUILD)/crossings/missing)
+
+	$(call bad_check,crossings-timeout,^check_crossings: error: vvp did not finish in 1 s$$,\
+	  $(PYTHON) scripts/check_crossings.py --rtl $(BAD_RTL) --timeout 1 --build $(BAD_BUILD)/crossings/timeout)
+
 # Flat timing
 # The good netlists and parasitics are written from the clock-tree databases
 # with parasitics estimated from placement, in the slow corner only. One
@@ -222,7 +242,7 @@ hold-breakdown-bad:
 own-checks-bad:
 	@failed=""; start=$$(date +%s); \
 	for target in check-tile-floorplan-bad check-top-floorplan-bad check-metrics-bad check-reset-x-bad \
-	    check-scan-bad check-scan-bad-clock-mix check-flat-timing-bad hold-breakdown-bad; do \
+	    check-scan-bad check-scan-bad-clock-mix check-flat-timing-bad hold-breakdown-bad check-crossings-bad; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	echo "own-checks-bad: $$(( $$(date +%s) - start )) s"; \

@@ -71,6 +71,7 @@ module fpa_top
 
   logic        config_request;
   logic [15:0] transfer_eps2;
+  logic        transfer_needed;
   logic        config_acknowledge;
   logic        config_needed;
   logic [15:0] active_eps2;
@@ -247,6 +248,7 @@ module fpa_top
     .reset              (compute_reset),
     .config_request     (config_request),
     .transfer_eps2      (transfer_eps2),
+    .transfer_needed    (transfer_needed),
     .config_acknowledge (config_acknowledge),
     .config_needed      (config_needed),
     .load_start         (load_start),
@@ -265,6 +267,7 @@ module fpa_top
     .reg_rdata             (reg_rdata),
     .config_request        (config_request),
     .transfer_eps2         (transfer_eps2),
+    .transfer_needed       (transfer_needed),
     .config_acknowledge    (config_acknowledge),
     .config_needed         (config_needed),
     .status_request        (status_request),

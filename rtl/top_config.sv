@@ -5,6 +5,7 @@ module top_config (
 
   input  logic        config_request,
   input  logic [15:0] transfer_eps2,
+  input  logic        transfer_needed,
   output logic        config_acknowledge,
   output logic        config_needed,
 
@@ -13,6 +14,7 @@ module top_config (
 );
 
   logic        request_seen;
+  logic        armed;
   logic        take;
   logic [15:0] held_eps2;
 
@@ -22,10 +24,24 @@ module top_config (
     .sync_out (request_seen)
   );
 
-  assign take = request_seen & ~config_acknowledge;
+  // Take a request only once it has been seen low after a reset. A request
+  // that is high when the reset ends may have started before it, so it is
+  // acknowledged without a take, and the register side sends its value again.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= 1'b0;
+    end else if (!request_seen) begin
+      armed <= 1'b1;
+    end
+  end
 
-  // Hold the crossed value. The register side keeps the transfer register
-  // still until this acknowledge has been seen, so it is sampled once here.
+  assign take = request_seen & ~config_acknowledge & armed;
+
+  // Hold the crossed value. The register side keeps the transfer registers
+  // still until this acknowledge has been seen, so they are sampled once
+  // here. Only a crossing that the register side started while it saw the
+  // configuration-needed level ends that level, so the first group after a
+  // reset uses the value that EPS2 reads back.
   always_ff @(posedge clk) begin
     if (reset) begin
       config_acknowledge <= 1'b0;
@@ -34,8 +50,10 @@ module top_config (
     end else begin
       config_acknowledge <= request_seen;
       if (take) begin
-        config_needed <= 1'b0;
         held_eps2 <= transfer_eps2;
+        if (transfer_needed) begin
+          config_needed <= 1'b0;
+        end
       end
     end
   end

@@ -15,6 +15,7 @@ module top_registers
 
   output logic        config_request,
   output logic [15:0] transfer_eps2,
+  output logic        transfer_needed,
   input  logic        config_acknowledge,
   input  logic        config_needed,
 
@@ -27,7 +28,7 @@ module top_registers
 
   localparam logic [31:0] ID_VALUE = {24'h465041, 8'(TARGETS_PER_TILE)};
   localparam logic [15:0] EPS2_RESET = 16'h3f80;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0104;
 
   logic        config_acknowledge_seen;
   logic        compute_reset_seen;
@@ -42,8 +43,11 @@ module top_registers
 
   logic [15:0] eps2;
   logic        pending;
+  logic [1:0]  settle;
+  logic        settled;
   logic        crossing;
   logic        start;
+  logic        handshake;
   logic        capture;
   logic [31:0] groups;
   logic [31:0] interactions;
@@ -85,12 +89,28 @@ module top_registers
     end
   end
 
-  // Send the softening value across. A write in the cycle that starts a
-  // crossing sets the flag again, so its value follows in the next crossing.
-  // While the compute side needs a configuration the flag is set again after
-  // each crossing, which ends only once the request has been taken.
+  // Let the handshakes settle after a register reset. An acknowledge that the
+  // compute side raised just before the reset may still be in a synchronizer,
+  // and it falls within three cycles once the compute side sees the request
+  // low. No request rises before then, so none is answered by an old level.
+  always_ff @(posedge reg_clk) begin
+    if (reg_reset) begin
+      settle <= 2'd3;
+    end else if (!settled) begin
+      settle <= settle - 2'd1;
+    end
+  end
+
+  assign settled = settle == 2'd0;
+
+  // Send the softening value across. A crossing does not start in the cycle
+  // of a write, so it carries every write acknowledged before it. A write
+  // during a crossing sets the flag again, so its value follows next. While
+  // the compute side needs a configuration the flag is set again after each
+  // crossing, and a crossing started then tells the compute side so, which
+  // lets it end its configuration-needed level.
   assign crossing = config_request | config_acknowledge_seen;
-  assign start = pending & ~crossing;
+  assign start = pending & ~crossing & ~write_eps2 & settled;
 
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
@@ -106,23 +126,28 @@ module top_registers
     end
   end
 
-  // Leave the transfer register out of reset. A register reset must not
-  // change it while the compute side may still take the last request.
+  // Leave the transfer registers out of reset. A register reset must not
+  // change them while the compute side may still take the last request.
   always_ff @(posedge reg_clk) begin
     if (start) begin
       transfer_eps2 <= eps2;
+      transfer_needed <= compute_reset_seen;
     end
   end
 
-  // Fetch status and counters in a free-running loop
-  assign capture = status_request & status_acknowledge_seen;
+  // Fetch status and counters in a free-running loop. Each acknowledge
+  // answers one request, and its snapshot is copied unless the compute side
+  // needs a configuration. No request is raised then, so every snapshot
+  // taken after a compute reset is copied.
+  assign handshake = status_request & status_acknowledge_seen;
+  assign capture = handshake & ~compute_reset_seen;
 
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       status_request <= 1'b0;
-    end else if (capture) begin
+    end else if (handshake || compute_reset_seen) begin
       status_request <= 1'b0;
-    end else if (!status_acknowledge_seen) begin
+    end else if (!status_acknowledge_seen && settled) begin
       status_request <= 1'b1;
     end
   end

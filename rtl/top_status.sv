@@ -21,6 +21,7 @@ module top_status
 );
 
   logic        request_seen;
+  logic        armed;
   logic        take;
   logic [4:0]  new_events;
   logic [4:0]  events;
@@ -51,7 +52,20 @@ module top_status
     .sync_out (request_seen)
   );
 
-  assign take = request_seen & ~status_acknowledge;
+  // Take a request only once it has been seen low after a reset, and never in
+  // reset. A request that is high when the reset ends may already have been
+  // answered, and its snapshot may still be being copied, so it waits until
+  // the register side lowers it, which it does while it sees the compute
+  // reset. The acknowledge rises only with a take.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= 1'b0;
+    end else if (!request_seen) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign take = request_seen & ~status_acknowledge & armed & ~reset;
 
   // Hand a snapshot to the register side. Events move into the snapshot and
   // are cleared here, so each one is reported once.
@@ -60,7 +74,7 @@ module top_status
       events <= 5'd0;
       status_acknowledge <= 1'b0;
     end else begin
-      status_acknowledge <= request_seen;
+      status_acknowledge <= request_seen & (status_acknowledge | take);
       if (take) begin
         events <= 5'd0;
       end else begin
@@ -69,8 +83,8 @@ module top_status
     end
   end
 
-  // Leave the snapshot out of reset. A compute reset must not change it
-  // while the register side may be copying it.
+  // Leave the snapshot out of reset. It changes only on a take, so a reset
+  // of either domain does not change it while the register side copies it.
   always_ff @(posedge clk) begin
     if (take) begin
       snapshot_groups <= groups;

@@ -75,8 +75,8 @@ reason = "four-phase request and acknowledge levels of the configuration and sta
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.transfer_eps2"]
-reason = "held still from the request until the synchronized acknowledge returns; the compute side copies it on the synchronized request"
+from = ["u_registers.transfer_eps2", "u_registers.transfer_needed"]
+reason = "held still from the request until the synchronized acknowledge returns; the compute side copies them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -26,7 +26,7 @@ module fpa_top_tb;
   localparam logic [11:0] ADDR_GROUPS = 12'h00C;
   localparam logic [11:0] ADDR_INTERACTIONS = 12'h010;
   localparam logic [11:0] ADDR_REVISION = 12'h014;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0103;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0104;
 
   // status bits
   localparam int COMPUTE_RESET = 0;
@@ -183,6 +183,16 @@ module fpa_top_tb;
   int          record_cycle = 0;
   int          decoy_percent = 0;
   int          decoys = 0;
+
+  // directed sequences after the case
+  bit          zero_results = 0;
+  bit          collect_results = 0;
+  logic [128:0] collected [$];
+  int          tail_epoch = 0;
+  int          tail_entries = 0;
+  int          tail_groups = 0;
+  bit          tail_stop = 0;
+  bit          tail_sending = 0;
 
   // run options, random numbers, error reporting and case records
 `include "fpa_records.svh"
@@ -432,7 +442,13 @@ module fpa_top_tb;
       received++;
       if (received > granted_before)
         error($sformatf("result %0d sent with %0d credits granted", received, granted_before));
-      if (next_line >= epoch_end_line) begin
+      if (zero_results) begin
+        if (east_data !== 128'h0) error($sformatf("result %h of a cancelling group, expected zero", east_data));
+        results_total++;
+      end else if (collect_results) begin
+        collected.push_back({east_last, east_data});
+        results_total++;
+      end else if (next_line >= epoch_end_line) begin
         error($sformatf("unexpected result: last %b data %h", east_last, east_data));
       end else begin
         if (east_last !== expected[next_line][128] || east_data !== expected[next_line][127:0])
@@ -1133,6 +1149,374 @@ module fpa_top_tb;
     if (decoy_percent > 0) $display("top bench: %0d flagged records offered and withdrawn", decoys);
   endtask
 
+  // watchdog share of the directed sequences
+  function automatic int directed_cycles();
+    case (test_name)
+      "config": return 40 * 3000;
+      "compute_reset", "mass_flag_compute": return 300 * 800;
+      "reg_reset": return 200 * 600 + 5000;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Pull rst_n low at a drive tick, with the quiet window and spurious credits of the
+  // compute_reset task. The rise restarts credits and the epoch of the directed tests.
+  task automatic start_compute_reset(output int fall);
+    @(drive_tick);
+    fall = cycle;
+    rst_n = 1'b0;
+    credit_enabled = 0;
+    quiet_from = fall + 3;
+    quiet_to = 1 << 30;
+    spurious_from = fall + 3;
+    spurious_to = 1 << 30;
+  endtask
+
+  task automatic end_compute_reset(output int rise);
+    rise = cycle;
+    rst_n = 1'b1;
+    quiet_to = rise + 3;
+    spurious_to = rise + 2;
+    granted = 0;
+    received = 0;
+    credit_start = rise + 7;
+    credit_enabled = 1;
+    tail_epoch++;
+  endtask
+
+  // offer a west record from the next drive tick and hold it until it is transferred
+  task automatic offer_west(logic kind, logic last, logic [127:0] data);
+    @(drive_tick);
+    west_valid = 1'b1;
+    west_kind = kind;
+    west_last = last;
+    west_data = data;
+    do @(check_tick); while (west_ready !== 1'b1);
+    west_clear = 1;
+  endtask
+
+  // A target at the position of its only list entry, of mass 1.0, has a zero force and
+  // a potential of -1/eps. For EPS2 = 2^(2k) with a zero mantissa that is exactly -2^-k.
+  function automatic logic [127:0] center_result(logic [15:0] eps2);
+    int k;
+    k = (int'(eps2[14:7]) - 127) / 2;
+    return {1'b1, 8'(127 - k), 23'h0, 96'h0};
+  endfunction
+
+  bit tail_writes_done = 0;
+
+  // EPS2 written one to three times while rst_n is low for 30 reg_clk cycles, the first
+  // write raised `offset` reg_clk cycles after the fall. 0x4480 is held before the reset.
+  // The first group after the reset must use the last value written.
+  task automatic config_during_reset(int offset, int writes, output bit wrong);
+    logic [15:0] values [3];
+    int          fall;
+    int          fall_edge;
+    int          rise;
+    int          length;
+    int          waited;
+    logic [127:0] wanted;
+
+    values = '{16'h4380, 16'h4680, 16'h4580};
+    length = int'($ceil(30 * REG_PERIOD_NS / period_ns));
+
+    // hold 0x4480 on the compute side
+    reg_write(ADDR_EPS2, {16'(random_word()), 16'h4480});
+    wait_status(32'h3, 32'h0, "EPS2 4480 crossed");
+
+    // reset with the writes inside it
+    start_compute_reset(fall);
+    fall_edge = reg_cycle;
+    tail_writes_done = 0;
+    fork
+      begin
+        automatic int first_edge = fall_edge + offset;
+        automatic int count = writes;
+        while (reg_cycle < first_edge) @(reg_tick);
+        for (int w = 3 - count; w < 3; w++) reg_write(ADDR_EPS2, {16'(random_word()), values[w]});
+        tail_writes_done = 1;
+      end
+    join_none
+    wait_until(fall + length);
+    while (!tail_writes_done) @(drive_tick);
+    end_compute_reset(rise);
+    eps2_value = values[2];
+
+    // one target and one list entry at its position, sent as soon as west_ready rises
+    collected.delete();
+    needed = 1;
+    offer_west(1'b0, 1'b0, {random_word(), 32'd30, 32'd20, 32'd10});
+    offer_west(1'b1, 1'b1, {32'h3F80_0000, 32'd30, 32'd20, 32'd10});
+    waited = 0;
+    while (collected.size() == 0) begin
+      @(check_tick);
+      waited++;
+      if (waited > 4000) fail_now("no result for the group after a compute reset");
+    end
+    repeat (20) @(check_tick);
+    wanted = center_result(values[2]);
+    wrong = collected.size() != 1 || collected[0] !== {1'b1, wanted};
+    $display("top bench: cycle %0d: rst_n low %0d cycles, %0d EPS2 writes from reg_clk cycle %0d after the fall, last %h, result %h, expected %h",
+             cycle, rise - fall, writes, offset + 1, values[2], collected[0][127:0], wanted);
+    if (collected.size() != 1) error($sformatf("%0d results for a group of one target", collected.size()));
+    reg_expect(ADDR_EPS2, {16'h0, values[2]}, "EPS2 after the reset");
+  endtask
+
+  // sweep the first write over the reset, with one, two and three writes
+  task automatic config_sweep();
+    int runs;
+    int wrong_runs;
+    bit wrong;
+
+    runs = 0;
+    wrong_runs = 0;
+    collect_results = 1;
+    for (int offset = 0; offset <= 26; offset++) begin
+      config_during_reset(offset, 1, wrong);
+      runs++;
+      wrong_runs += wrong;
+    end
+    for (int offset = 0; offset <= 15; offset += 5) begin
+      config_during_reset(offset, 2, wrong);
+      runs++;
+      wrong_runs += wrong;
+    end
+    for (int offset = 0; offset <= 8; offset += 4) begin
+      config_during_reset(offset, 3, wrong);
+      runs++;
+      wrong_runs += wrong;
+    end
+    collect_results = 0;
+    $display("top bench: cycle %0d: EPS2 written during a compute reset, %0d of %0d first groups with the wrong softening",
+             cycle, wrong_runs, runs);
+    if (wrong_runs > 0)
+      error($sformatf("%0d of %0d first groups after a compute reset did not use the last EPS2 written during it",
+                      wrong_runs, runs));
+  endtask
+
+  // Clear STATUS, reset the compute domain for `length` clk cycles and offer one flagged
+  // record from the rise. With no group open it is the first record after the reset.
+  // STATUS is read 20 reg_clk cycles after its transfer.
+  task automatic status_after_reset(int length, bit last_on_target, output bit lost, output int latency);
+    int          fall;
+    int          rise;
+    int          taken_edge;
+    logic [31:0] status;
+    logic [31:0] wanted;
+
+    reg_write(ADDR_STATUS, STICKY_MASK);
+    repeat (random_range(0, 7)) @(drive_tick);
+    start_compute_reset(fall);
+    repeat (length) @(drive_tick);
+    end_compute_reset(rise);
+    if (last_on_target) begin
+      wanted = 32'h1 << LAST_ON_TARGET;
+      offer_west(1'b0, 1'b1, {random_word(), 32'd3, 32'd2, 32'd1});
+    end else begin
+      wanted = (32'h1 << ORPHAN) | (32'h1 << NONFINITE_MASS);
+      offer_west(1'b1, 1'b0, {FP32_NAN, 32'd3, 32'd2, 32'd1});
+    end
+    latency = cycle - rise + 1;
+    taken_edge = reg_cycle;
+    while (reg_cycle < taken_edge + 20) @(reg_tick);
+    reg_read(ADDR_STATUS, status);
+    lost = status !== wanted;
+    if (lost)
+      $display("top bench: cycle %0d: rst_n low %0d cycles, record taken in cycle %0d after the rise, STATUS %h, expected %h",
+               cycle, length, latency, status, wanted);
+  endtask
+
+  // many compute resets of varied length, each followed by a flagged first record
+  task automatic status_sweep(int resets, bit with_targets);
+    int lost_count;
+    int latency;
+    int fastest;
+    int slowest;
+    bit lost;
+    bit target_first;
+
+    lost_count = 0;
+    fastest = 1 << 30;
+    slowest = 0;
+    for (int n = 0; n < resets; n++) begin
+      target_first = with_targets && n % 2 == 1;
+      status_after_reset(random_range(2, 40), target_first, lost, latency);
+      lost_count += lost;
+      if (latency < fastest) fastest = latency;
+      if (latency > slowest) slowest = latency;
+      if (n % 8 == 7) begin
+        reg_expect(ADDR_GROUPS, 32'h0, "GROUPS after an orphan or a target");
+        reg_expect(ADDR_INTERACTIONS, 32'h0, "INTERACTIONS after an orphan or a target");
+      end
+      if (n % 100 == 99) $display("top bench: cycle %0d: %0d compute resets with a flagged first record", cycle, n + 1);
+    end
+    $display("top bench: cycle %0d: %0d compute resets, first record taken in cycles %0d to %0d after the rise, %0d events lost",
+             cycle, resets, fastest, slowest, lost_count);
+    if (lost_count > 0)
+      error($sformatf("%0d of %0d compute resets lost the STATUS event of the first record", lost_count, resets));
+  endtask
+
+  // Groups whose results are all zero: targets anywhere and list entries m, m', -m, -m'
+  // at one position, so each four cancel exactly. A compute reset drops the open group.
+  // The sender then starts a new one, and a list entry that waited through the reset
+  // is dropped as an orphan and not counted.
+  task automatic send_cancelling_groups();
+    logic [95:0] center;
+    logic [31:0] mass;
+    logic [31:0] smaller;
+    logic [31:0] masses [4];
+    int          targets;
+    int          quads;
+    int          group_epoch;
+    bit          aborted;
+
+    tail_sending = 1;
+    while (!tail_stop) begin
+      group_epoch = tail_epoch;
+      center = random_wide();
+      targets = random_range(1, 12);
+      quads = random_range(1, 3);
+      aborted = 0;
+      for (int t = 0; t < targets && !aborted; t++) begin
+        offer_west(1'b0, 1'b0, random_wide());
+        aborted = tail_epoch != group_epoch;
+      end
+      for (int k = 1; k <= quads && !aborted; k++) begin
+        mass = {1'b0, 8'(random_range(119, 135)), 7'(random_word()), 16'h0};
+        smaller = mass - {1'b0, 8'(k), 23'h0};
+        masses = '{mass, smaller, mass | 32'h8000_0000, smaller | 32'h8000_0000};
+        for (int j = 0; j < 4 && !aborted; j++) begin
+          offer_west(1'b1, k == quads && j == 3, {masses[j], center});
+          if (tail_epoch != group_epoch) aborted = 1;
+          else tail_entries++;
+        end
+      end
+      if (!aborted) tail_groups++;
+      repeat (random_range(0, 20)) @(drive_tick);
+    end
+    tail_sending = 0;
+  endtask
+
+  // Read GROUPS, INTERACTIONS and STATUS and judge them against the bench's counts of the
+  // epoch. A register reset may clear the copies to 0 until the next snapshot.
+  int  last_groups = 0;
+  int  last_interactions = 0;
+  bit  copies_cleared = 0;
+  int  counter_reads = 0;
+
+  task automatic check_counters(string when);
+    logic [31:0] groups_value;
+    logic [31:0] interactions_value;
+    logic [31:0] status;
+    int          groups_bound;
+    int          entries_bound;
+    bit          cleared;
+
+    cleared = copies_cleared;
+    reg_read(ADDR_GROUPS, groups_value);
+    groups_bound = tail_groups;
+    reg_read(ADDR_INTERACTIONS, interactions_value);
+    entries_bound = tail_entries;
+    reg_read(ADDR_STATUS, status);
+    counter_reads++;
+
+    if (interactions_value % (12 * T) != 0)
+      error($sformatf("%s: INTERACTIONS %0d is not a multiple of %0d", when, interactions_value, 12 * T));
+    if (groups_value > groups_bound)
+      error($sformatf("%s: GROUPS %0d above the %0d groups sent in this epoch", when, groups_value, groups_bound));
+    if (interactions_value > 12 * T * entries_bound)
+      error($sformatf("%s: INTERACTIONS %0d above %0d for the %0d list entries sent in this epoch", when,
+                      interactions_value, 12 * T * entries_bound, entries_bound));
+    if (!(cleared && groups_value == 0) && groups_value < last_groups)
+      error($sformatf("%s: GROUPS %0d fell from %0d", when, groups_value, last_groups));
+    if (!(cleared && interactions_value == 0) && interactions_value < last_interactions)
+      error($sformatf("%s: INTERACTIONS %0d fell from %0d", when, interactions_value, last_interactions));
+
+    // every finished group issued at least four list entries, and INTERACTIONS is read later
+    if (!copies_cleared && interactions_value < 4 * 12 * T * groups_value)
+      error($sformatf("%s: INTERACTIONS %0d below four entries for each of GROUPS %0d", when, interactions_value,
+                      groups_value));
+    if ((status & 32'hFFFF_FF80) !== 32'h0 || (status & 32'h78) !== 32'h0)
+      error($sformatf("%s: STATUS %h, only ORPHAN may be set among the sticky bits", when, status));
+
+    if (groups_value > last_groups) last_groups = groups_value;
+    if (interactions_value > last_interactions) last_interactions = interactions_value;
+    if (groups_value != 0 && interactions_value != 0) copies_cleared = 0;
+  endtask
+
+  // register reset pulse shorter than two reg_clk periods, at a random phase
+  task automatic short_register_reset(real width_ns);
+    @(reg_tick);
+    #(random_range(0, 4999) / 1000.0);
+    reg_rst_n = 1'b0;
+    #(width_ns);
+    reg_rst_n = 1'b1;
+    copies_cleared = 1;
+    eps2_value = EPS2_RESET;
+    repeat (2) @(reg_tick);
+  endtask
+
+  // Traffic of cancelling groups under short register resets and compute resets, with
+  // the counters read in between
+  task automatic counters_under_resets(int rounds);
+    int fall;
+    int rise;
+    int action;
+    int compute_resets;
+    int register_resets;
+
+    zero_results = 1;
+    tail_stop = 0;
+    compute_resets = 0;
+    register_resets = 0;
+    start_compute_reset(fall);
+    repeat (7) @(drive_tick);
+    end_compute_reset(rise);
+    needed = 1 << 30;
+    tail_entries = 0;
+    tail_groups = 0;
+    fork
+      send_cancelling_groups();
+    join_none
+
+    for (int n = 0; n < rounds; n++) begin
+      action = random_range(0, 9);
+      if (action < 2) begin
+        start_compute_reset(fall);
+        repeat (random_range(2, 40)) @(drive_tick);
+        end_compute_reset(rise);
+        tail_entries = 0;
+        tail_groups = 0;
+        last_groups = 0;
+        last_interactions = 0;
+        compute_resets++;
+
+        // the register side sees the reset within a few reg_clk cycles of the fall
+        repeat (8) @(reg_tick);
+      end else if (action < 4) begin
+        short_register_reset(chance(50) ? 4.0 : 7.0);
+        register_resets++;
+      end else begin
+        check_counters($sformatf("round %0d", n));
+      end
+      if (n % 50 == 49)
+        $display("top bench: cycle %0d: %0d rounds, %0d compute resets, %0d register pulses, GROUPS %0d, INTERACTIONS %0d",
+                 cycle, n + 1, compute_resets, register_resets, last_groups, last_interactions);
+    end
+
+    // drain and compare exactly
+    tail_stop = 1;
+    wait (tail_sending == 0);
+    wait_until(cycle + 1500);
+    repeat (30) @(reg_tick);
+    reg_expect(ADDR_GROUPS, 32'(tail_groups), "GROUPS after the traffic under resets");
+    reg_expect(ADDR_INTERACTIONS, 32'(12 * T * tail_entries), "INTERACTIONS after the traffic under resets");
+    check_counters("after the traffic");
+    $display("top bench: cycle %0d: %0d counter reads under %0d compute resets and %0d register pulses, %0d groups and %0d list entries in the last epoch",
+             cycle, counter_reads, compute_resets, register_resets, tail_groups, tail_entries);
+    zero_results = 0;
+  endtask
+
   initial begin
     logic [3:0]   op;
     logic [127:0] payload;
@@ -1215,7 +1599,7 @@ module fpa_top_tb;
       run_phases();
       run_reg_phases();
       run_watchdog(3 * T * total_entries + 2000 * group_count + (credit_limit == 1 ? 150 : 10) * expected_count +
-                   (LOADED_WAIT + 100) * waits + 600 * checks + 20000);
+                   (LOADED_WAIT + 100) * waits + 600 * checks + 20000 + directed_cycles());
     join_none
 
     // release both resets, the compute one first in odd seeds
@@ -1310,6 +1694,13 @@ module fpa_top_tb;
     end
 
     final_checks();
+    case (test_name)
+      "config": config_sweep();
+      "compute_reset": status_sweep(300, 0);
+      "mass_flag_compute": status_sweep(300, 1);
+      "reg_reset": counters_under_resets(200);
+      default: ;
+    endcase
     if (test_name == "workload") measure_throughput();
     $display("FIGURE cycles %0d", cycle);
     if (errors > 0) $display("BENCH FAIL (%s, seed %0d): %0d errors", test_name, seed, errors);
