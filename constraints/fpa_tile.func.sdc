@@ -54,6 +54,11 @@ set_output_delay {*}$outside -min 0 $chain_outputs
 set_input_delay {*}$outside -max 776 [get_ports {cfg_eps2* rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_eps2* rst_n}]
 
+# The scan enable, held at 0 above, comes from the top's port over the same 400 um.
+# Its delays take effect only where the flow lifts the case for repair.
+set_input_delay {*}$outside -max 776 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
 # Scan inputs 0 and 2 come from the top's scan ports, and 1 and 3 from this tile's own
 # scan outputs 0 and 2. A top port has a minimum input delay of 0 ps against the top's
 # reference register, which was clocked 0.1 to 4.6 ps after the tiles' reference

@@ -12,10 +12,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan enable held high for the whole shift. Every clock gate is then open through
-# its test enable and every flip-flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -31,6 +27,14 @@ set_input_delay {*}$outside -max 5000 [get_ports {scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+
+# Scan enable
+# A tester switches the enable between shift and capture with the clock running, so it
+# is timed as a data input, to the scan flip-flops and to the clock gates' test enables.
+# The top's port has 5 ns outside the top. Of the other 5 ns the top keeps 2 ns for its
+# tree to the tiles, and the tile 3 ns. Its minimum is that of the port-fed scan inputs.
+set_input_delay {*}$outside -max 7000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Functional ports
 # The wires and the sending flip-flops are those of the functional mode, so they keep

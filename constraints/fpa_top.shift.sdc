@@ -6,9 +6,6 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan enable high while shifting
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [get_ports {west_ready east_valid east_last east_data[*]}]
@@ -66,6 +63,8 @@ set_output_delay {*}$register -max 5000 [get_ports {scan_out[25]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[25]}]
 
 # Scan enable
+# A tester switches it between shift and capture with the clocks running, so it is timed
+# as a data input, to the scan flip-flops, the clock gates' test enables and the tiles.
 set_input_delay {*}$compute -max 5000 [get_ports scan_en]
 set_input_delay {*}$compute -min 0 [get_ports scan_en]
 

@@ -247,3 +247,14 @@ proc buffer_output_ports {pattern master_name} {
   }
   return $count
 }
+
+# Time the scan enable as the shift mode does
+# The functional constraints hold scan_en at 0, which leaves its net untimed. A tester
+# switches it between shift and capture with the clock running, so repair lifts the case.
+# Its minimum input delay of 0 ps then brings the hold of the scan flip-flops' enables and
+# the clock gates' test enables, and a maximum delay from the port bounds its setup by the
+# shift mode's budget, to which the functional input delay is added.
+proc time_scan_enable {bound_ps} {
+  unset_case_analysis [get_ports scan_en]
+  set_max_delay $bound_ps -from [get_ports scan_en]
+}

@@ -21,6 +21,10 @@ proc write_views {design build corner sdc} {
   set ::clock_tree_built 1
   read_sdc $stripped
   file delete $stripped
+
+  # Free the scan enable, which the functional constraints hold at 0, so that the model
+  # carries its checks for the top's shift mode. The top's functional mode holds it at 0.
+  unset_case_analysis [get_ports scan_en]
   read_spef $build/6_final.spef
 
   # Write the timing model

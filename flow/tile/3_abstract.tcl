@@ -22,6 +22,9 @@ close $out
 read_sdc $stripped
 file delete $stripped
 
+# Free the scan enable, as for the final views
+unset_case_analysis [get_ports scan_en]
+
 # Write the views
 write_timing_model -library_name fpa_tile_[string tolower $corner] $views/fpa_tile_[string tolower $corner].lib
 if {$corner eq "SS"} {

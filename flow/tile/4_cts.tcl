@@ -97,6 +97,10 @@ puts "scan: hops between leaves $before before restitching, $after after"
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 
+# Time the scan enable as the shift mode does: 3 ns inside the tile after the
+# functional 776 ps outside it
+time_scan_enable 3776
+
 # Repair setup and hold at both corners
 # The hold margin covers the block's hold being read 4 to 6 ps worse in flat
 # timing at the top than alone. A margin of 15 ps (run t6-sel) put a hold buffer

@@ -12,6 +12,10 @@ read_asap7_liberty $corners
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
+
+# Time the scan enable as the shift mode does: 3 ns inside the tile after the
+# functional 776 ps outside it
+time_scan_enable 3776
 set_asap7_dont_use
 set_asap7_wire_rc
 set_wire_rc -clock -layer M5

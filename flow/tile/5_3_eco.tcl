@@ -14,6 +14,10 @@ read_asap7_liberty $corners
 read_db $build/5_2_drt.odb
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
+
+# Time the scan enable as the shift mode does: 3 ns inside the tile after the
+# functional 776 ps outside it
+time_scan_enable 3776
 set_asap7_dont_use
 set_asap7_wire_rc
 set_routing_layers -signal $tile_min_routing_layer-$tile_max_routing_layer -clock M4-$tile_max_routing_layer

@@ -251,11 +251,9 @@ puts "scan: hops between leaves $before before restitching, $after after"
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 
-# Free the scan enable for repair
-# Shift paths then get their hold repair too. The enable is constant in functional mode
-# and changes only with the clocks stopped in shift mode, so its own setup is left out here.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+# Time the scan enable as the shift mode does: 5 ns inside the top after the
+# functional 588 ps outside it
+time_scan_enable 5588
 
 # Keep repair off the hops between tiles
 # A hop joins two tile pins of one row across a channel. The receiving tile carries the

@@ -18,11 +18,9 @@ set_asap7_dont_use
 set_asap7_wire_rc
 set_wire_rc -clock -layer M5
 
-# Free the scan enable for repair
-# Shift paths then keep their hold repair. The enable is constant in functional mode and
-# changes only with the clocks stopped in shift mode, so its own setup is left out here.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+# Time the scan enable as the shift mode does: 5 ns inside the top after the
+# functional 588 ps outside it
+time_scan_enable 5588
 
 # Set layers and capacity
 # Signals use M2 to M7 and the clock M4 to M7, and M8 and M9 are left to the supply mesh.

@@ -21,11 +21,9 @@ read_sdc $::env(DESIGN_SDC)
 set_asap7_dont_use
 set_asap7_wire_rc
 
-# Free the scan enable for repair
-# Shift paths then get hold repair as well. The enable changes only with the clocks
-# stopped, so its own setup is left out.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+# Time the scan enable as the shift mode does: 5 ns inside the top after the
+# functional 588 ps outside it
+time_scan_enable 5588
 
 # Set layers and capacity as at global route
 set_routing_layers -signal $top_min_routing_layer-$top_max_routing_layer \
