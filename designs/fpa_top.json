@@ -15,7 +15,8 @@
     "seconds": 40,
     "plusargs": ["+test=basic +seed=1", "+test=full_group +seed=2", "+test=bank_boundary +seed=3",
                  "+test=malformed +seed=4", "+test=credits +seed=5", "+test=config +seed=6",
-                 "+test=compute_reset +seed=7", "+test=reg_reset +seed=8", "+test=workload +seed=9"]
+                 "+test=compute_reset +seed=7", "+test=reg_reset +seed=8", "+test=workload +seed=9",
+                 "+test=mass_flag +seed=10", "+test=mass_flag_compute +seed=11", "+test=mass_flag_register +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fpa_model.py",
