@@ -192,9 +192,9 @@ script that gives each figure.
        ``EPS2`` reads back the second.
      - high
      - The flag is cleared when the register side copies ``EPS2`` into the
-       transfer register, and a write in the same cycle sets it again. A new
-       crossing starts whenever the flag is set and none is in flight, so the
-       later value wins and crosses next.
+       transfer register, which it does in no cycle of a write. A new crossing
+       starts whenever the flag is set and none is in flight, so the later
+       value wins and crosses next.
      - ``fpa_top_tb +test=config``
      - passes
    * - C3

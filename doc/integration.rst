@@ -191,6 +191,9 @@ Clocks
 asynchronous, so declare them as asynchronous clock groups in the chip's
 constraints. Every path between them inside the array passes through a
 synchronized handshake.
+``reg_clk`` may stop while ``clk`` runs. The array keeps its active softening
+value, and after a compute reset ``west_ready`` stays low until ``reg_clk`` runs
+again.
 
 The clock insertion below runs from the block's clock pin to the registers.
 Balance the chip's tree so that the neighbours' link registers see the mean

@@ -13,7 +13,8 @@ three chains. Their ports are listed at the end, for the tile testbench.
 T stands for ``TARGETS_PER_TILE`` (6), and a group holds at most 12T targets.
 Cycle n after ``rst_n`` rises is the ``clk`` cycle that ends with the n-th
 rising edge of ``clk`` after ``rst_n`` goes high. The reset timing itself is in
-the Resets section of the specification.
+the Resets section of the specification. Bounds in ``reg_clk`` cycles hold with
+``clk`` at 850 MHz and ``reg_clk`` at 200 MHz or slower.
 
 Block ports
 ===========
@@ -353,15 +354,19 @@ Register map
    * - 0x014
      - ``REVISION``
      - RO
-     - 0x0000_0103
+     - 0x0000_0104
      - release, major number in bits 15:8 (1) and minor number in bits 7:0
-       (3)
+       (4)
 
 ``REVISION`` and ``STATUS`` bit 6 (``NONFINITE_MASS``) come with release 1.2.
 In releases 1.0 and 1.1 bit 6 reads 0, and address 0x014 is unmapped and
 reads 0, so software can tell the releases apart by reading ``REVISION``.
-Release 1.2 reads 0x0000_0102 and release 1.3 reads 0x0000_0103. The two
-releases have the same function and registers otherwise.
+Release 1.2 reads 0x0000_0102, release 1.3 reads 0x0000_0103 and release 1.4
+reads 0x0000_0104. The three releases have the same registers. Releases 1.2 and
+1.3 have the same function. In them the first group after a compute reset can
+use the ``EPS2`` value from before the reset when ``EPS2`` was written during
+the reset, and a status event on the first records after a compute reset can
+be lost.
 Releases 1.0 and 1.1 can also return ``COMPUTE_RESET`` = 1 with the old bits 2
 to 5 in a read during the first ``reg_clk`` cycle in which the compute reset is
 seen. From release 1.2 on, those bits read 0 in that cycle too.
@@ -410,7 +415,10 @@ seen. From release 1.2 on, those bits read 0 in that cycle too.
 Writing 1 to a sticky bit clears it, and writing 0 leaves it. ``STATUS`` bits
 2 to 6, ``GROUPS`` and ``INTERACTIONS`` are copies taken from the compute
 domain, all in the same snapshot. A copy reflects the compute side at most
-12 ``reg_clk`` cycles after the event. While ``COMPUTE_RESET`` reads 1, these
+12 ``reg_clk`` cycles after the event. For ``ORPHAN``, ``OVERFLOW`` and
+``LAST_ON_TARGET`` the event is the record leaving the skid buffer, which can be
+long after its transfer while neither bank can take a record. While
+``COMPUTE_RESET`` reads 1, these
 copies are held at 0, so events from before a compute reset are lost.
 ``GROUPS`` and ``INTERACTIONS`` restart from 0 on a compute reset and keep
 counting through a register reset. Every copy of a counter is taken whole, so
@@ -425,8 +433,9 @@ Inf and its results can set ``NONFINITE``.
 
 ``COMPUTE_RESET`` follows the compute side through a synchronizer and clears
 as soon as a configuration has crossed. After a short compute reset it may
-already read 0, so do not rely on seeing it. If the register side never saw it
-high, sticky bits set before that reset can remain.
+already read 0, so do not rely on seeing it. The register side always sees it
+high for at least one cycle, so sticky bits set before a compute reset are
+always cleared.
 
 Softening value in use
 ======================
@@ -448,8 +457,12 @@ its first record is sent.
    * - first record sent after ``CONFIG_PENDING`` has read 0 following the
        write, with no later write
      - the written value
-   * - first record sent between the write and ``CONFIG_PENDING`` reading 0
+   * - first record sent between the write and ``CONFIG_PENDING`` reading 0,
+       for a write made after the compute domain is out of reset
      - either value, never a mix of their bits
+   * - first group after a compute reset, every write acknowledged before the
+       reset ended
+     - the value that ``EPS2`` reads back
 
 Within a group every interaction uses one value. The tiles use bits 14:0 and
 ignore the sign bit.

@@ -159,9 +159,9 @@ and nothing reads it while that bit is low.
    * - Top
      - the west pin data, the skid buffer contents, the SRAM addresses and
        write data, the SRAM read data and its select, ``east_data``, the
-       transfer register and the status snapshot
+       transfer registers and the status snapshot
 
-The transfer register and the snapshot are kept out of reset on purpose. A
+The transfer registers and the snapshot are kept out of reset on purpose. A
 reset of one domain must not change them while the other domain samples them.
 
 Reset of one domain alone
@@ -214,9 +214,11 @@ started before the register value crossed again would use the cleared value.
 To avoid this, the compute reset sets a "configuration needed" level. The
 register side synchronizes the level and sets its pending flag, so the current
 ``EPS2`` value crosses as soon as both domains are out of reset. The level
-clears when the compute side copies a crossed value. While it is set,
-``west_ready`` stays low. The first group after a compute reset therefore uses
-the value that ``EPS2`` reads back.
+clears only when the compute side copies a value from a crossing that the
+register side started while it saw the level, after the compute domain was
+out of reset. While it is set, ``west_ready`` stays low. The first group after
+a compute reset therefore uses the value that ``EPS2`` reads back, and the
+register side always sees the level, however short the reset.
 
 Four-state behaviour
 --------------------
@@ -582,31 +584,49 @@ held still from the request until the acknowledge (Clocking, propagation delay
 and the meaning of time, Metastability and clock-domain crossings).
 
 #. A write to ``EPS2`` updates the register and sets the pending flag.
-#. When the flag is set and no crossing is in flight, the register side copies
-   ``EPS2`` into the transfer register, clears the flag and raises the
-   request. A crossing is in flight while the request or the synchronized
-   acknowledge is high. A write in the same cycle sets the flag again.
+#. When the flag is set, no crossing is in flight and no write is acknowledged
+   in the cycle, the register side copies ``EPS2`` into the transfer register,
+   clears the flag and raises the request. With the value goes a bit that
+   tells whether the register side saw "configuration needed". A crossing is
+   in flight while the request or the synchronized acknowledge is high. A
+   write during a crossing sets the flag again.
 #. On the synchronized request the compute side copies the transfer register
-   into its holding register, clears "configuration needed" and raises the
-   acknowledge.
+   into its holding register and raises the acknowledge. If the bit is set, it
+   also clears "configuration needed".
 #. The request and the acknowledge return to low in turn.
 #. The held value becomes active on every tile's ``cfg_eps2`` at the next
    LOAD.
 
 The reset of either domain sets the pending flag again. The register side's
 flag resets to 1. While the register side sees "configuration needed", it sets
-the flag whenever no crossing is in flight. A crossing that was in flight when
-the compute reset came can clear the level first, and then one redundant
-crossing follows. The array always runs with the value that the register
-reads back.
+the flag whenever no crossing is in flight.
 
 A status crossing returns status and counters. It is a free-running four-phase
 loop. On each synchronized request the compute side copies its status and
 counters into a snapshot and clears its sticky event bits, which move into the
-register side's sticky bits. Reads return the register side's copies, which
-lag the compute side by a few ``reg_clk`` cycles. The register side clears its
-copies while it sees "configuration needed". The bounds on both crossings
-are in the Interface section.
+register side's sticky bits when the synchronized acknowledge returns. Reads
+return the register side's copies, which lag the compute side by a few
+``reg_clk`` cycles. While the register side sees "configuration needed", it
+clears its copies, completes a request in flight without copying, and raises
+no new one. Every snapshot taken after the level has fallen is therefore
+copied, with the events of the first records after a compute reset.
+
+Both handshakes must stay in step through a reset of either domain, so that a
+transfer register or snapshot never changes while the other side samples it.
+
+* After a compute reset, the compute side takes a request only once it has
+  seen it low. A configuration request that is already high is acknowledged
+  without a take, and the register side sends its value again. A status
+  request that is already high waits until the register side lowers it.
+  The snapshot loads only on a take, never in reset, and the status
+  acknowledge rises only with a take.
+* After a register reset, the register side raises no request for three
+  ``reg_clk`` cycles. An acknowledge raised just before the reset may still be
+  in its synchronizer, and it falls within that time once the compute side
+  sees the request low, with ``clk`` at 850 MHz and ``reg_clk`` at 200 MHz or
+  slower.
+
+The bounds on both crossings are in the Interface section.
 
 Throughput
 ==========
@@ -877,6 +897,15 @@ result with the model's vectors in ``tests/cases/``. The requirement on resets
 is to test each reset alone, in mid-traffic, and an access in the first cycle
 after each reset ends. Cycles are counted as in the Resets section.
 
+The bench may not look inside the design, and it cannot show a copy that
+samples a changing snapshot in a simulation without delays. The crossing bench
+(``tb/top_crossing_tb.sv``, ``make check-crossings``) does. It joins
+``top_status``, ``top_config`` and ``top_registers`` with wire delays of 200 to
+820 ps on the crossing bits, and applies 1,164 compute resets of 2.5 ns over 12
+clock phases and 310 register pulses of 4 and 7 ns. Every copy must pair with
+its own take, copy that take's values, and come at least 1,176 ps after the
+snapshot last changed, and the same holds for the transfer registers.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -901,6 +930,12 @@ after each reset ends. Cycles are counted as in the Resets section.
      - the west link, the list buffer, the group controller, the credits, the
        register map and the softening crossing against the model, after both
        resets low together at power-up
+   * - ``fpa_top_tb +test=config``, after its case
+     - 34 compute resets of 30 ``reg_clk`` cycles with ``EPS2`` written during
+       each, once at each of cycles 1 to 27 after the fall, twice in four and
+       three times in three resets. The first group after each reset (one
+       target and one list entry sent as soon as ``west_ready`` rises) must use
+       the last value written, and ``EPS2`` must read it back
    * - ``fpa_top_tb +test=compute_reset``
      - ``rst_n`` alone (``reg_rst_n`` stays high), twice while results are in
        flight: a long pulse, during which the register port answers and
@@ -911,7 +946,11 @@ after each reset ends. Cycles are counted as in the Resets section.
        The next group's first target is offered from the third edge after the
        fall and held. It is not taken while the domain is in reset or in cycle
        4 after ``rst_n`` rises, the first cycle that the release reaches, and
-       its group uses the value that ``EPS2`` reads back.
+       its group uses the value that ``EPS2`` reads back. Then 300 compute
+       resets of 2 to 40 cycles, each after ``STATUS`` is written 0x7C and
+       followed by an orphan with a NaN mass in the first cycle that
+       ``west_ready`` allows. ``STATUS`` must read 0x44 twenty ``reg_clk``
+       cycles after its transfer, and the counters 0 after every eighth reset.
    * - ``fpa_top_tb +test=reg_reset``
      - ``reg_rst_n`` alone (``rst_n`` stays high), twice while the last group
        streams, whose results must still match. An ``EPS2`` write is in flight
@@ -920,7 +959,32 @@ after each reset ends. Cycles are counted as in the Resets section.
        does not lower ``west_ready``. A read raised during the first reset and
        held, and a read raised in cycle 1 after the second reset rises, each
        see ``reg_ack`` by the fourth edge after the domain is out of reset,
-       with ``ID`` and ``EPS2`` = 0x3F80. Later groups use 0x3F80.
+       with ``ID`` and ``EPS2`` = 0x3F80. Later groups use 0x3F80. Then 200
+       rounds of compute resets and register pulses of 4 and 7 ns under
+       traffic. Each read of ``GROUPS`` and ``INTERACTIONS`` must be a value the
+       counters had: a multiple of 72 within the bench's own count, never
+       falling within a compute-reset epoch except to 0 after a register
+       pulse.
+   * - ``fpa_top_tb +test=mass_flag``
+     - +Inf, -Inf, quiet, signalling and negative NaN masses in stored entries
+       and in orphans (``ORPHAN`` and ``NONFINITE_MASS`` both set), no flag
+       from 0x7F7F_FFFF (whose results set ``NONFINITE``), from the eight
+       exponents one bit short of all ones, from all-ones coordinates or from
+       a target whose top word is all ones, write 1 to clear and write 0 to
+       keep, a register reset, and ``REVISION`` read and written
+   * - ``fpa_top_tb +test=mass_flag_compute``
+     - two flagged entries accepted while both list banks are full, with the
+       bit read at the 12th ``reg_clk`` edge after the transfer, offers
+       withdrawn while ``west_ready`` is low, the flag lost across a compute
+       reset, and a flagged orphan in the first cycle that ``west_ready``
+       allows after each of six compute resets. Then 300 more resets as in
+       ``compute_reset``, every second one with a target flagged last as the
+       first record, which must set ``LAST_ON_TARGET``
+   * - ``fpa_top_tb +test=mass_flag_register``
+     - 16 register resets of 2 or 3 cycles at random points of the status
+       loop, each followed by a flagged orphan in cycle 4 after
+       ``reg_rst_n`` rises, the first cycle after the register domain's
+       reset, read at the 12th edge
 
 RTL freeze
 ==========
@@ -940,13 +1004,21 @@ sign-off run of release 1.3 is built from that RTL. A later change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 and its commit message must name it.
 
+Release 1.4 changes the two crossings in ``top_registers``, ``top_config`` and
+``top_status`` (see Register block and crossings), at commit ``5b63493``, and
+``REVISION`` reads 0x0000_0104. The bench runs ``config``, ``compute_reset``
+and ``mass_flag_compute`` and the crossing bench fail on release 1.3's RTL and
+pass on release 1.4's.
+
 Release 1.2 ECO
 ===============
 
-This section records how release 1.2 was built. Its patch, its ECO stage and
-their ``make`` targets are in commit ``d2b5d87``, from which release 1.2 is
-rebuilt. Release 1.3 holds the change in its sources and no longer builds the
-ECO.
+This section records how release 1.2 was built. Release 1.3 and later hold
+the change in their sources and no longer build the ECO. Its patch, ECO and
+picture scripts, ``make`` file, sign-off configuration and design file are kept
+in ``eco/release_1_2/``, outside the build and CI. They run from a checkout of
+commit ``d2b5d87``, from which release 1.2 is rebuilt, where they stand in
+``eco/``, ``flow/``, ``signoff/`` and ``designs/``.
 
 Release 1.2 adds two register features to the top. ``STATUS`` bit 6
 (``NONFINITE_MASS``) is a sticky flag that is set when a list entry with an
@@ -1012,30 +1084,8 @@ with the old bits 2 to 5. The interface holds them at 0 while
 the synchronized compute reset. The new bench run ``mass_flag_compute`` found
 the miss.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Bench run
-     - What it covers
-   * - ``fpa_top_tb +test=mass_flag``
-     - +Inf, -Inf, quiet, signalling and negative NaN masses in stored entries
-       and in orphans (``ORPHAN`` and ``NONFINITE_MASS`` both set), no flag
-       from 0x7F7F_FFFF (whose results set ``NONFINITE``), from the eight
-       exponents one bit short of all ones, from all-ones coordinates or from
-       a target whose top word is all ones, write 1 to clear and write 0 to
-       keep, a register reset, and ``REVISION`` read and written
-   * - ``fpa_top_tb +test=mass_flag_compute``
-     - two flagged entries accepted while both list banks are full, with the
-       bit read at the 12th ``reg_clk`` edge after the transfer, offers
-       withdrawn while ``west_ready`` is low, the flag lost across a compute
-       reset, and a flagged orphan in the first cycle that ``west_ready``
-       allows after each of six compute resets
-   * - ``fpa_top_tb +test=mass_flag_register``
-     - 16 register resets of 2 or 3 cycles at random points of the status
-       loop, each followed by a flagged orphan in cycle 4 after
-       ``reg_rst_n`` rises, the first cycle after the register domain's
-       reset, read at the 12th edge
+The bench runs ``mass_flag``, ``mass_flag_compute`` and ``mass_flag_register``
+cover the flag and the read (see Verification).
 
 Build
 -----
