@@ -45,7 +45,7 @@ proc eco_changed_insts {snapshot} {
 # legalized, so the rest of the routing stays valid. The wires of each net that touches a
 # new, resized or moved cell are removed, since wires left on a net whose pins changed
 # break the router's connectivity check.
-proc eco_repair {build hold_margin fillers route_args {edits {}}} {
+proc eco_repair {build hold_margin fillers route_args {edits {}} {stage 5_3_eco}} {
   set block [ord::get_db_block]
   remove_fillers
   set snapshot [eco_snapshot]
@@ -119,10 +119,66 @@ proc eco_repair {build hold_margin fillers route_args {edits {}}} {
   check_placement -verbose
   global_connect
   check_supplies
-  global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
-  detailed_route -output_drc $build/reports/5_3_eco_drt_violations.rpt \
-    -output_maze $build/reports/5_3_eco_maze.log {*}$route_args
+  global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
+  if {[catch {eco_detailed_route $build $stage $route_args} message]} {
+    set pins [eco_pins_without_access $build/logs/${stage}_route.log]
+    if {![llength $pins]} {
+      error $message
+    }
+
+    # Route again without the wires of the nets whose pins lost their access points
+    # The router can stop with DRT-1231 on a pin of an untouched net beside the new cells.
+    global_route -start_incremental
+    foreach pin $pins {
+      set net [$pin getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: wires of [$net getName] removed, for [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt
+    eco_detailed_route $build $stage $route_args
+  }
   puts "eco: [detailed_route_num_drvs] routing violations left"
+}
+
+# Route with the router's messages copied to a log of their own, which is closed, and so
+# complete, when the router stops
+proc eco_detailed_route {build stage route_args} {
+  utl::teeFileBegin $build/logs/${stage}_route.log
+  set failed [catch {
+    detailed_route -output_drc $build/reports/${stage}_drt_violations.rpt \
+      -output_maze $build/reports/${stage}_maze.log {*}$route_args
+  } message]
+  utl::teeFileEnd
+  if {$failed} {
+    error $message
+  }
+}
+
+# Pins that the router's log names as having no access point
+proc eco_pins_without_access {log} {
+  set block [ord::get_db_block]
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 # Decap and filler masters, both flavours, so that the implant stays continuous

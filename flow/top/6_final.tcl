@@ -12,7 +12,7 @@ set build $::env(DESIGN_BUILD)
 set corners {SS FF}
 
 read_top_corners $corners
-read_db $build/5_3_eco.odb
+read_db $build/5_4_leaves.odb
 set ::clock_tree_built 1
 read_sdc $::env(DESIGN_SDC)
 

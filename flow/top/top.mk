@@ -62,7 +62,8 @@ $(eval $(call flow_stage,top,4_cts,$(TOP_BUILD)/3_place.odb $(TOP_SDC) $(TOP_SET
 $(eval $(call flow_stage,top,5_1_grt,$(TOP_BUILD)/4_cts.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/reports.tcl))
 $(eval $(call flow_stage,top,5_2_drt,$(TOP_BUILD)/5_1_grt.odb $(TOP_SETTINGS)))
 $(eval $(call flow_stage,top,5_3_eco,$(TOP_BUILD)/5_2_drt.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/reports.tcl))
-$(eval $(call flow_stage,top,6_final,$(TOP_BUILD)/5_3_eco.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/reports.tcl))
+$(eval $(call flow_stage,top,5_4_leaves,$(TOP_BUILD)/5_3_eco.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/reports.tcl))
+$(eval $(call flow_stage,top,6_final,$(TOP_BUILD)/5_4_leaves.odb $(TOP_SDC) $(TOP_SETTINGS) flow/top/reports.tcl))
 
 # Stream the layout with the tile's GDS merged
 # The SRAM has no GDS in the platform and stays an empty cell. KLayout finds the LEF files of
@@ -138,7 +139,7 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 top-cts-corners: $(TOP_BUILD)/reports/4_cts_tree_FF.rpt
 top-clock-picture: $(TOP_BUILD)/reports/6_final_clock.png
 top-route: $(TOP_BUILD)/5_2_drt.odb
-top-eco: $(TOP_BUILD)/5_3_eco.odb
+top-eco: $(TOP_BUILD)/5_4_leaves.odb
 top-final: $(TOP_BUILD)/6_final.gds signoff/fpa_top.bumps.toml
 top-views: $(TOP_VIEWS)/fpa_top.lef
 top-ir: $(TOP_BUILD)/reports/6_ir.rpt
