@@ -434,3 +434,47 @@ sources the run used.
      - 0
      - tile 4,648.7, top 1,648.5
      - :doc:`release_1_3`
+   * - dev14
+     - tile
+     - c8388f1
+     - ``SIGNOFF PASS fpa_tile`` (``make signoff-tile``)
+     - +55.3 (sign-off)
+     - 0
+     - +7.1 (FF, sign-off)
+     - 0
+     - 0
+     - 4,649.1
+     - :doc:`release_1_4`
+   * - dev14
+     - top
+     - 4db35fb
+     - GDS, one pass of leaf delays; sign-off's timing, power and goals: spread 39.6 ps at SS
+     - +81.0 (sign-off)
+     - 0
+     - +5.4 (FF, sign-off)
+     - 0
+     - 0
+     - 1,697.2
+     - :doc:`release_1_4`
+   * - leaves-b
+     - top
+     - dev14 with mixed SLVT and LVT leaf delays
+     - post-route ECO; flow's tree report 42.2 ps at SS, dropped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - :doc:`release_1_4`
+   * - leaves-2
+     - top
+     - 095abbc (stage ``5_4_leaves`` on dev14's first pass)
+     - GDS; sign-off's timing, power and goals: spread 26.2/14.6/17.4 ps at SS/TT/FF
+     - +63.5 (sign-off)
+     - 0
+     - +2.0 (FF, sign-off)
+     - 0
+     - 61 router violations left by the flow, 0 in sign-off's ``routing``; sign-off ``drc`` in run top-dev-full
+     - 1,705.4
+     - :doc:`release_1_4`

@@ -21,17 +21,20 @@ design review in `doc/design_review.rst` and the integration notes in
 
 ## Status
 
-**Release 1.3 is commit `c8b9080`, and both levels are signed off.** One
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit
-with an empty `build/` (run release-1.3, 6 threads, 2 hours 43 minutes) gave
-`SIGNOFF PASS` for `fpa_tile` and `fpa_top` and passed every own check.
-Release 1.3 holds release 1.2's function in its sources with `REVISION` at
-0x0000_0103, derives the tile's scan-input constraint, and balances the top's
-compute-clock tree at every corner: sign-off reads the spread of the top's own
-registers as 19.2, 18.9 and 26.0 ps at SS, TT and FF against the goal of 30 ps
-(release 1.2: 28.5, 34.7 and 49.2 ps). The record is `runs/release_1_3.rst`,
-and the figures below come from run release-1.3 unless the row says
-otherwise. Nothing is open in `signoff/pending`.
+**Release 1.4 is in progress, and release 1.3 (commit `c8b9080`) is the last
+signed-off release.** Release 1.4 keeps the configuration and status
+crossings in step through resets of either domain, so the first group after a
+compute reset uses the `EPS2` value that reads back and no status event of the
+first records after a compute reset is lost, and it times `scan_en` in `shift`
+mode at both levels with its 5 ns budget. `REVISION` reads 0x0000_0104. The
+top bench runs `mass_flag`, `mass_flag_compute` and `mass_flag_register` again.
+Its RTL, tests, constraints and flow are on main, and its record is
+`runs/release_1_4.rst`. The tile passes sign-off on the new constraints (run
+dev14, `SIGNOFF PASS fpa_tile`). The top's first layout missed the goal on the
+spread of its compute-clock registers at SS (39.6 ps against 30 ps, run
+dev14), and the flow now delays the early leaves in a second pass on the
+routed layout. Until `make signoff SIGNOFF_FLAGS=--release` of release 1.4
+passes, the figures below are release 1.3's (run release-1.3).
 
 | Release | Commit | What changed |
 |---|---|---|
@@ -39,13 +42,19 @@ otherwise. Nothing is open in `signoff/pending`.
 | 1.1 | `04d8063` | Hold repair cut from 3,034 to 540 cells a tile and from 3,241 to 717 in the top: scan chains restitched along the clock leaves, a chain-input minimum of 9 ps derived from the sending tile, delay cells for hold repair, a top hold margin of 12 ps. Tile outline 65.34 x 130.68 um. Power 14.22 mW a tile and 182.5 mW in all. The top now repeats exactly from a clean checkout (`runs/top_repeat.rst`) |
 | 1.2 | `d2b5d87` | ECO on release 1.1's routed top: `STATUS` bit 6 (`NONFINITE_MASS`, a list entry with an Inf or NaN mass accepted on the west link) and `REVISION` at 0x014 (0x0000_0102), and `STATUS` bits 2 to 6 now read 0 in the first cycle of a compute reset too. 34 cells added, none moved, 99 nets rerouted. The tile, ports and pins are those of 1.1 (`runs/release_1_2.rst`) |
 | 1.3 | `c8b9080` | Release 1.2's function in the sources (`REVISION` 0x0000_0103). The tile's scan inputs take a derived minimum input delay of 0 ps. The top's tree takes SLVT delay cells chosen at SS and FF, and the ECO stage delays early leaves and the tile tree's trunk on the routed layout. Rebuild from its own commit with `make signoff` (`runs/release_1_3.rst`) |
+| 1.4 | in progress | The crossings stay in step through resets of either domain (`EPS2` written during a compute reset is used by the first group after it, no status event of the first records after a compute reset is lost, the snapshot stays still until it is copied), `REVISION` 0x0000_0104. `scan_en` is timed in `shift` mode at both levels. The three `mass_flag` bench runs are signed off again (`runs/release_1_4.rst`) |
 
 No release carries a git tag. Each release rebuilds from its own commit with
 `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: 1.0 from
 `f96f4fd`, 1.1 from `04d8063`, 1.2 (tile, release 1.1's top and the ECO) from
 `d2b5d87`, and 1.3 from `c8b9080`. Main no longer builds the ECO of release
 1.2; its patch is folded into `rtl/`, `tb/`, `model/` and `tests/cases/` (see
-the RTL freeze section of the specification).
+the RTL freeze section of the specification). Release 1.2's patch, ECO and
+picture scripts, make file, sign-off configuration and design file are kept in
+`eco/release_1_2/`, outside the build and CI. They run at `d2b5d87`, where
+they stand in `eco/`, `flow/`, `signoff/` and `designs/`. No other ECO or metal
+change of an earlier release is kept apart: the post-route ECO stages
+(`5_3_eco`, `5_4_leaves`) are part of every build.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -86,7 +95,22 @@ Liberty at SS, TT and FF, netlist, SPEF and the SDC of the `func` and `shift`
 modes for each level). `doc/integration.rst`
 lists them and gives the pins, budgets, clock insertion, power hookup, resets and scan chains.
 
-What is open: no sign-off item. Known limits of release 1.3:
+What is open: the sign-off of release 1.4 (both levels from one clean `make
+signoff`). Known limits found so far in release 1.4:
+
+- The top's first layout needs 1,032 hold-repair cells against the job limit
+  of 717 (run dev14). The post-route leaf delays move the west registers'
+  clock 15 to 30 ps later, and the west link's port inputs, whose minimum
+  input delay is 0 ps, need 284 of them.
+- In a zero-delay simulation the status handshake's faults do not show at the
+  ports, so the sign-off bench cannot see them. `tb/top_crossing_tb.sv`
+  (`make check-crossings`) checks them with delayed crossing wires, in CI and
+  the own checks, outside sign-off.
+- The failures of release 1.3's RTL in the bench runs `compute_reset` and
+  `mass_flag_compute` (4 and 3 events lost in 300 resets) depend on the seeds,
+  so a timing change could hide them.
+
+Known limits of release 1.3:
 
 - Hold-repair cells miss the job limits: 543 a tile against 540 (the 0 ps
   scan-input minimum needs 7 cells at the scan inputs where 4 ps needed 4)
@@ -138,7 +162,8 @@ only), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, `signoff run --early` on the placed tile and the synthesized top (14 minutes 17 seconds with an empty HOME on 15 cores at `d7ba3f9`, with the top's detailed route running beside it; 12 minutes 16 seconds at `0253349` with release 1.2's patched-top bench). It ends by naming the steps that passed and those that failed |
+| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, the crossing bench and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, `signoff run --early` on the placed tile and the synthesized top (15 minutes 2 seconds from a clean checkout with an empty HOME on 15 cores at `4db35fb`, with the top's post-route ECO running beside it). It ends by naming the steps that passed and those that failed |
+| `make check-crossings` | The crossing bench: the status, configuration and register blocks with delayed crossing wires under 1,164 compute resets and 310 short register resets (`CHECK_CROSSINGS_RTL` names another RTL folder) |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
 | `make tile-place`, `tile-eco`, `tile-final`, `tile-views` | Tile flow to placement, through the post-route ECO, to GDS, and its hand-off views |
 | `make top-place`, `top-eco`, `top-final`, `top-views` | Top flow on the tile's views. `top-final` also rewrites `signoff/fpa_top.bumps.toml` from the final layout |
