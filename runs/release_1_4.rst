@@ -16,6 +16,16 @@ dev14, leaves-b and leaves-2 with sign-off's checks of timing, power, clocks
 and goals (``signoff run --only``). The flow repeats exactly at a fixed thread
 count, so those runs' figures are the release's where the table says so.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top of release 1.4 (run leaves-2)
+     - Compute clock, delay cells' nets in yellow (run leaves-2)
+   * - .. image:: images/top_release_1_4.png
+          :width: 220
+     - .. image:: images/top_release_1_4_clock.png
+          :width: 220
+
 Crossing faults
 ---------------
 
@@ -115,6 +125,12 @@ view).
      - 1,639, the 12 tile pins among them
      - +2,833.4 ps at SS (``u_west.pin_data[37]``)
      - +37.5 ps at TT (``u_east.east_data[127]``)
+
+With the enable free in ``shift`` mode, the reset synchronizers' data inputs
+are live in that mode too. The full sign-off of leaves-2's layout (run
+top-dev-full) passed every check but ``crossings``, which found ``rst_n`` and
+``reg_rst_n`` unlisted in ``shift`` mode. Their entries in the top's sign-off
+configuration now name both modes, and ``crossings`` passes on that layout.
 
 The tile's timed endpoints rose from 18,942 to 23,497 and the top's from
 17,162 to 18,821, and ``runs/signoff.csv`` records them. The tile's flow added
@@ -258,5 +274,6 @@ Not checked
 - The leaf delays' prediction is not reliable on this layout (leaves-b), and
   the second pass is judged only by its result.
 - The flow's router left 61 end-of-line keep-out violations in the second
-  pass. Sign-off's ``drc`` of that layout is read in run top-dev-full.
+  pass. Sign-off's ``routing`` counts none, and its ``drc`` and ``lvs`` of
+  that layout pass (run top-dev-full).
 

@@ -475,6 +475,6 @@ sources the run used.
      - 0
      - +2.0 (FF, sign-off)
      - 0
-     - 61 router violations left by the flow, 0 in sign-off's ``routing``; sign-off ``drc`` in run top-dev-full
+     - 61 router violations left by the flow, 0 in sign-off's ``routing``; sign-off ``drc`` and ``lvs`` pass (run top-dev-full, which failed only ``crossings``)
      - 1,705.4
      - :doc:`release_1_4`

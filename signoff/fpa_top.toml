@@ -59,14 +59,14 @@ reason = "the state register holds only the five encoded states"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "the compute reset pin is asynchronous and enters only its two-stage synchronizer"
+modes = ["func", "shift"]
+reason = "the compute reset pin is asynchronous and enters only its two-stage synchronizer, also in shift mode, where scan_en is timed and the synchronizer's data input is live"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-modes = ["func"]
-reason = "the register reset pin is asynchronous and enters only its two-stage synchronizer"
+modes = ["func", "shift"]
+reason = "the register reset pin is asynchronous and enters only its two-stage synchronizer, also in shift mode, where scan_en is timed and the synchronizer's data input is live"
 
 [[crossing]]
 scheme = "synchroniser"
