@@ -162,7 +162,7 @@ only), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, the crossing bench and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, `signoff run --early` on the placed tile and the synthesized top (15 minutes 2 seconds from a clean checkout with an empty HOME on 15 cores at `4db35fb`, with the top's post-route ECO running beside it). It ends by naming the steps that passed and those that failed |
+| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, the crossing bench and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, `signoff run --early` on the placed tile and the synthesized top (13 minutes 44 seconds from a clean checkout with an empty HOME on 15 cores at `cb14f38`, at low priority beside the top's detailed route and ECO of run release-1.4; 15 minutes 2 seconds at `4db35fb`). It ends by naming the steps that passed and those that failed |
 | `make check-crossings` | The crossing bench: the status, configuration and register blocks with delayed crossing wires under 1,164 compute resets and 310 short register resets (`CHECK_CROSSINGS_RTL` names another RTL folder) |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
 | `make tile-place`, `tile-eco`, `tile-final`, `tile-views` | Tile flow to placement, through the post-route ECO, to GDS, and its hand-off views |
