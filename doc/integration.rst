@@ -9,6 +9,16 @@ edge and result writeback abuts its east edge. The register port, both clocks,
 both resets and scan use the north edge. You place ``fpa_top`` as one block.
 ``fpa_tile`` is handed over as well, because the top's views refer to it.
 
+Release 1.4 hands over a new ``fpa_tile`` and ``fpa_top`` with the outlines,
+pins and pin order of release 1.3. Its configuration and status crossings stay
+in step through resets of either domain (see the interface document), and
+``REVISION`` reads 0x0000_0104. ``scan_en`` is timed in ``shift`` mode with its
+5 ns budget at both levels, so a tester can switch it between shift and capture
+with the clocks running. The tile clock pins arrive from 227.0 to 233.4 ps at
+SS. Release 1.4's sign-off figures are in its run record
+(``runs/release_1_4.rst``). The figures below were not read again for release
+1.4 where that record does not list them.
+
 Release 1.3 hands over a new ``fpa_tile`` and ``fpa_top`` with the outlines,
 pins and pin order of release 1.2, and the same function and registers except
 ``REVISION`` (0x0000_0103). Its top's registers are clocked 16.0 ps (SS) and
@@ -326,8 +336,9 @@ document.
 Scan
 ====
 
-In ``shift`` mode both clocks run at 100 MHz, ``scan_en`` is high, and the
-scan ports have 5 ns on each side. ``scan_en`` also drives the test enable of
+In ``shift`` mode both clocks run at 100 MHz, and the scan ports, ``scan_en``
+among them, have 5 ns on each side. ``scan_en`` is high while shifting and can
+change with the clocks running. ``scan_en`` also drives the test enable of
 every clock gate, so tie it low in functional mode. ASAP7's scan flip-flop has
 only an inverted output, so the data inverts along each chain.
 
@@ -345,11 +356,11 @@ only an inverted output, so the data inverts along each chain.
      - tile k's chains 2c and 2c + 1, each of 1,135 or 1,136 flip-flops
    * - 24
      - ``clk``
-     - 1,473 (1,475 in release 1.2)
+     - 1,477
      - the top's own compute flip-flops
    * - 25
      - ``reg_clk``
-     - 142 (143 in release 1.2)
+     - 146
      - the register block's flip-flops
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The stitched order is in
@@ -359,6 +370,5 @@ the netlist. Every chain was shifted end to end on both final netlists
 Sign-off status
 ===============
 
-Both levels pass sign-off in run release-1.1, and the tile, the top and the
-ECO'd top of release 1.2 all pass in run release-1.2. No target is open. The
-README lists the known limits of the release.
+Both levels of release 1.4 pass sign-off in run release-1.4. The README lists
+the known limits of the release, the project's flat timing check among them.

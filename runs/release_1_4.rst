@@ -8,13 +8,21 @@ because its ``shift`` constraints and flow changed and the top because its RTL
 changed. The sign-off bench again runs ``mass_flag``, ``mass_flag_compute`` and
 ``mass_flag_register``. ``REVISION`` reads 0x0000_0104.
 
-Release 1.4 is built from commit ``37697fc``. Its clean ``make signoff
-SIGNOFF_FLAGS=--release`` (run release-1.4, 6 threads) was started when this record was written, and its result is added here when it ends. Before it,
+Release 1.4 is commit ``cb14f38``. Its ``make signoff SIGNOFF_FLAGS=--release``
+(run release-1.4, 6 threads, 3 hours 16 minutes in all) started in a clean checkout of
+``37697fc`` with an empty ``build/``. Before the top's sign-off began, the
+checkout was moved to ``cb14f38``, which adds only the reset pins' ``shift``-mode
+entries in ``signoff/fpa_top.toml`` (see ``scan_en`` in ``shift`` mode) and
+documents, so no input of the flow changed. The run gave ``SIGNOFF PASS`` for
+``fpa_tile`` and ``fpa_top``. The own checks in the same run passed except the flat timing check, which fails hold by 3.8 ps at FF in both modes, so ``make`` exited with an error (see Top clock tree). A clean run of ``cb14f38`` alone was
+not made. Before it,
 the tile was implemented and signed off in run dev14 (``SIGNOFF PASS
 fpa_tile``), and the top's layout and post-route passes were read in runs
 dev14, leaves-b and leaves-2 with sign-off's checks of timing, power, clocks
 and goals (``signoff run --only``). The flow repeats exactly at a fixed thread
-count, so those runs' figures are the release's where the table says so.
+count. The release's top reports of the tree, timing and post-route stages
+and its final netlist equal leaves-2's file for file, and its tile sign-off
+figures equal dev14's, so the figures of those runs are the release's.
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +189,18 @@ routes again, and it ended with 61 router
 violations (end-of-line keep-outs on M2 and M4), which sign-off's ``routing``
 check counts as 0.
 
-The post-route delays move the west registers 15 to 30 ps later, so the west
-link's inputs, whose minimum input delay is 0 ps, and the SRAM write data need
+The post-route delays move the west registers 15 to 30 ps later, so paths
+from the west pin registers into the west link's FIFO, and the east data, need
 more hold repair. The first pass added 284 hold cells and the second 14, 1,046
-in all against 724 in release 1.3 and the job limit of 717.
+in all against 724 in release 1.3 and the job limit of 717. By endpoint class
+(``scripts/hold_breakdown.tcl``) the top has 143 at ports, 129 at SRAM pins, 4
+at scan inputs, 37 on scan hops and 733 on internal paths (427 in release 1.3).
+
+The later west pin registers also cost flat hold. ``scripts/check_flat_timing.py``
+reads -3.8 ps at FF in both modes from the port ``west_kind`` to
+``u_west.pin_kind``, because it counts the port's 0 ps minimum from the mean
+arrival of both levels' registers, and the check fails. Sign-off's hold at the
+top, which counts from the top's own registers, passes at +2.0 ps.
 
 Bench runs
 ----------
@@ -252,12 +268,37 @@ the run named in each row.
      - the new crossing logic
    * - Mutants caught, all and control, top
      - 93.3% and 90%
-     - passes (run topfunc-1)
-     - the draw changed with the RTL
+     - 93.3% and 85% (top-dev-full)
+     - the draw changed with the RTL; limits 85% and 70%
    * - Line and branch coverage, top
      - 99.9% and 99.7%
-     - passes (run topfunc-1)
+     - 99.9% and 99.7% (top-dev-full)
      -
+   * - Flat timing, hold at FF / setup at SS
+     - +5.2 ps / +7.8 ps
+     - -3.8 ps (``west_kind`` to ``u_west.pin_kind``, failed) / +25.9 ps
+       (``scan_in[1]`` to tile 0) (own checks on leaves-2)
+     - the later west pin registers
+   * - Flat skew across the hierarchy, SS / FF
+     - 45.4 / 30.2 ps
+     - 46.3 / 27.9 ps (own checks on leaves-2)
+     - limit 100 ps
+   * - Top clock pins of the tiles at SS
+     - 239.2 to 250.3 ps, spread 11.1 ps
+     - 227.0 to 233.4 ps, spread 6.3 ps (flow report of leaves-2)
+     - limits 250 and 15 ps
+   * - SLVT share, top / tile
+     - 8.10% / 1.12%
+     - 10.61% / 1.12% (own checks on leaves-2)
+     - the second pass's SLVT delay cells; limit 25%
+   * - IR drop, top VSS / VDD
+     - 1.324 / 1.250%
+     - 1.40 / 1.25% (top-dev-full)
+     - limit 1.5%
+   * - Scan chains of the top
+     - 24 (``clk``, 1,475), 25 (``reg_clk``, 143), longest 2,271
+     - 24 (``clk``, 1,477), 25 (``reg_clk``, 146), longest 2,271
+     - every chain shifts (own checks on leaves-2)
 
 
 Not checked

@@ -478,3 +478,25 @@ sources the run used.
      - 61 router violations left by the flow, 0 in sign-off's ``routing``; sign-off ``drc`` and ``lvs`` pass (run top-dev-full, which failed only ``crossings``)
      - 1,705.4
      - :doc:`release_1_4`
+   * - top-dev-full
+     - top
+     - 095abbc (leaves-2's layout)
+     - full sign-off: every check passed but ``crossings`` (reset pins in ``shift`` mode)
+     - +63.5
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 1,705.4
+     - :doc:`release_1_4`
+   * - release-1.4
+     - tile and top, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+     - 37697fc, moved to cb14f38 before the top's sign-off
+     - ``SIGNOFF PASS`` for ``fpa_tile`` and ``fpa_top`` (3 hours 16 minutes); own checks: flat timing fails hold by 3.8 ps
+     - tile +55.3, top +63.5
+     - 0
+     - tile +7.1, top +2.0 (FF)
+     - 0
+     - 0
+     - tile 4,649.1, top 1,705.4
+     - :doc:`release_1_4`
