@@ -370,5 +370,8 @@ the netlist. Every chain was shifted end to end on both final netlists
 Sign-off status
 ===============
 
-Both levels of release 1.4 pass sign-off in run release-1.4. The README lists
-the known limits of the release, the project's flat timing check among them.
+Release 1.4 is not signed off. In run release-1.4 sign-off passed at both
+levels, but the project's flat timing check fails hold by 3.8 ps at FF in
+both modes, from the port ``west_kind`` to ``u_west.pin_kind``, and that miss
+stands in the pending list. An integrator who times the tiles flat should
+expect it at the west link's inputs.

@@ -21,21 +21,22 @@ design review in `doc/design_review.rst` and the integration notes in
 
 ## Status
 
-**Release 1.4 is commit `cb14f38`, and both levels are signed off.** One
-`make signoff SIGNOFF_FLAGS=--release` with an empty `build/` (run
-release-1.4, 6 threads, 3 hours 16 minutes in all) gave `SIGNOFF PASS` for `fpa_tile` and
-`fpa_top`. The own checks in the same run passed except the flat timing check, which fails hold by 3.8 ps at FF in both modes, so `make` exited with an error (see the known limits below). The run started from a clean checkout of `37697fc`.
-Before the top's sign-off began, the checkout was moved to `cb14f38`, which
-adds only the reset pins' `shift`-mode entries in `signoff/fpa_top.toml` and
-documents. No input of the flow changed, so the run is that of `cb14f38`.
-Release 1.4 keeps the configuration and status crossings in step through
-resets of either domain, so that the first group after a compute reset uses
-the `EPS2` value that reads back and no status event of the first records after
-a compute reset is lost. It also times `scan_en` in `shift` mode at both levels
-with its 5 ns budget. `REVISION` reads 0x0000_0104, and the top bench runs
-`mass_flag`, `mass_flag_compute` and `mass_flag_register` again. The record is
-`runs/release_1_4.rst`, and the figures below come from run release-1.4 unless
-the row says otherwise. Nothing is open in `signoff/pending`.
+**Release 1.4 (commit `cb14f38`) is not signed off.** The project's flat
+timing check fails hold by 3.8 ps at FF in both modes, from the port
+`west_kind` to `u_west.pin_kind`, and that miss stands in `signoff/pending`
+(row `flat_hold`). In run release-1.4 (`make signoff SIGNOFF_FLAGS=--release`
+with an empty `build/`, 6 threads, 3 hours 16 minutes) sign-off itself gave
+`SIGNOFF PASS` for `fpa_tile` and `fpa_top`, and every other own check passed;
+`make` exited with an error. The run started from a clean checkout of
+`37697fc` and was moved to `cb14f38` before the top's sign-off, so it is not
+one clean run of one commit. Release 1.4 keeps the configuration and status
+crossings in step through resets of either domain, so that the first group
+after a compute reset uses the `EPS2` value that reads back and no status
+event of the first records after a compute reset is lost. It also times
+`scan_en` in `shift` mode at both levels with its 5 ns budget. `REVISION`
+reads 0x0000_0104, and the top bench runs `mass_flag`, `mass_flag_compute`
+and `mass_flag_register` again. The record is `runs/release_1_4.rst`, and the
+figures below come from run release-1.4 unless the row says otherwise.
 
 | Release | Commit | What changed |
 |---|---|---|
@@ -43,7 +44,7 @@ the row says otherwise. Nothing is open in `signoff/pending`.
 | 1.1 | `04d8063` | Hold repair cut from 3,034 to 540 cells a tile and from 3,241 to 717 in the top: scan chains restitched along the clock leaves, a chain-input minimum of 9 ps derived from the sending tile, delay cells for hold repair, a top hold margin of 12 ps. Tile outline 65.34 x 130.68 um. Power 14.22 mW a tile and 182.5 mW in all. The top now repeats exactly from a clean checkout (`runs/top_repeat.rst`) |
 | 1.2 | `d2b5d87` | ECO on release 1.1's routed top: `STATUS` bit 6 (`NONFINITE_MASS`, a list entry with an Inf or NaN mass accepted on the west link) and `REVISION` at 0x014 (0x0000_0102), and `STATUS` bits 2 to 6 now read 0 in the first cycle of a compute reset too. 34 cells added, none moved, 99 nets rerouted. The tile, ports and pins are those of 1.1 (`runs/release_1_2.rst`) |
 | 1.3 | `c8b9080` | Release 1.2's function in the sources (`REVISION` 0x0000_0103). The tile's scan inputs take a derived minimum input delay of 0 ps. The top's tree takes SLVT delay cells chosen at SS and FF, and the ECO stage delays early leaves and the tile tree's trunk on the routed layout. Rebuild from its own commit with `make signoff` (`runs/release_1_3.rst`) |
-| 1.4 | `cb14f38` | The crossings stay in step through resets of either domain (`EPS2` written during a compute reset is used by the first group after it, no status event of the first records after a compute reset is lost, the snapshot stays still until it is copied), `REVISION` 0x0000_0104. `scan_en` is timed in `shift` mode at both levels. The three `mass_flag` bench runs are signed off again. The top's post-route leaf delays take a second pass (`runs/release_1_4.rst`) |
+| 1.4 | `cb14f38` | The crossings stay in step through resets of either domain (`EPS2` written during a compute reset is used by the first group after it, no status event of the first records after a compute reset is lost, the snapshot stays still until it is copied), `REVISION` 0x0000_0104. `scan_en` is timed in `shift` mode at both levels. The three `mass_flag` bench runs are back in the top's sign-off. The top's post-route leaf delays take a second pass (`runs/release_1_4.rst`) |
 
 No release carries a git tag. Each release rebuilds from its own commit with
 `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: 1.0 from
@@ -96,13 +97,13 @@ Liberty at SS, TT and FF, netlist, SPEF and the SDC of the `func` and `shift`
 modes for each level). `doc/integration.rst`
 lists them and gives the pins, budgets, clock insertion, power hookup, resets and scan chains.
 
-What is open: no sign-off item. Known limits of release 1.4:
+What is open: the flat hold miss (`signoff/pending`, row `flat_hold`), so the
+design is not signed off. Known limits of release 1.4:
 
-- Flat timing fails hold by 3.8 ps at FF in both modes, from the port
-  `west_kind` to `u_west.pin_kind` (`scripts/check_flat_timing.py`, against
-  +5.2 ps in release 1.3). The post-route leaf delays clock the west pin
-  registers later, and the flat check counts the port's 0 ps budget from the
-  mean of both levels' registers. Sign-off's own hold at the top passes.
+- The cause of the flat hold miss: the post-route leaf delays clock the west
+  pin registers later, and the flat check counts the port's 0 ps budget from
+  the mean of both levels' registers, while sign-off and the flow's hold repair
+  count it from the top's registers alone (+2.0 ps at the top in sign-off).
 - Hold-repair cells miss the job limits further: 544 a tile against 540 (one
   more for `scan_en`) and 1,046 in the top against 717. The post-route leaf
   delays move the west registers' clock 15 to 30 ps later, so internal paths
@@ -130,9 +131,6 @@ What is open: no sign-off item. Known limits of release 1.4:
   so a timing change could hide them.
 - `flow/top/5_4_leaves.tcl` repeats the loading and layer settings of
   `flow/top/5_3_eco.tcl`.
-- Run release-1.4 moved its checkout from `37697fc` to `cb14f38` before the
-  top's sign-off, for the reset crossings' `shift`-mode entries. A clean run
-  of `cb14f38` alone was not made.
 
 Known limits of release 1.3:
 
