@@ -44,8 +44,9 @@ proc eco_changed_insts {snapshot} {
 # Every cell present before the repair is locked while the new and resized cells are
 # legalized, so the rest of the routing stays valid. The wires of each net that touches a
 # new, resized or moved cell are removed, since wires left on a net whose pins changed
-# break the router's connectivity check.
-proc eco_repair {build hold_margin fillers route_args {edits {}} {stage 5_3_eco}} {
+# break the router's connectivity check. With timing 0 only slew and capacitance are
+# repaired, for edits whose new nets have no parasitics until they are routed and extracted.
+proc eco_repair {build hold_margin fillers route_args {edits {}} {stage 5_3_eco} {timing 1}} {
   set block [ord::get_db_block]
   remove_fillers
   set snapshot [eco_snapshot]
@@ -66,9 +67,11 @@ proc eco_repair {build hold_margin fillers route_args {edits {}} {stage 5_3_eco}
   # extracted from the routes themselves.
   repair_design -slew_margin 10 -cap_margin 10
   set hold_before [count_insts hold*]
-  repair_timing_with_delay_cells -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-  if {[eco_worst_slack max] < 0.0} {
-    repair_timing -setup -setup_margin 0 -verbose
+  if {$timing} {
+    repair_timing_with_delay_cells -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+    if {[eco_worst_slack max] < 0.0} {
+      repair_timing -setup -setup_margin 0 -verbose
+    }
   }
   puts "eco: [expr {[count_insts hold*] - $hold_before}] hold buffers inserted"
 
@@ -197,7 +200,7 @@ proc filler_masters {} {
 # after_repair is evaluated in the caller's scope just after the repair, so that a level can
 # check the repaired routes before the database is written. A level's edits, if any, are made
 # in the same incremental route as the repair, which then always runs.
-proc eco_close {build corners {after_repair {}} {edits {}}} {
+proc eco_close {build corners {after_repair {}} {edits {}} {timing 1}} {
   set hold_margin 5.0
   set setup_wns [eco_worst_slack max]
   set hold_wns [eco_worst_slack min]
@@ -205,7 +208,7 @@ proc eco_close {build corners {after_repair {}} {edits {}}} {
   puts [format "eco: routed setup %.1f ps, hold %.1f ps, hold margin %.1f ps, %d slew and capacitance violations" \
     $setup_wns $hold_wns $hold_margin $electrical]
   if {$setup_wns < 0.0 || $hold_wns < $hold_margin || $electrical > 0 || $edits ne ""} {
-    eco_repair $build $hold_margin [filler_masters] {-droute_end_iter 64 -verbose 1} $edits
+    eco_repair $build $hold_margin [filler_masters] {-droute_end_iter 64 -verbose 1} $edits 5_3_eco $timing
     uplevel 1 $after_repair
     write_db $build/5_3_eco.odb
     extract_spef $build/5_3_eco.spef $corners

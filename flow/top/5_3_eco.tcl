@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 source flow/common/reports.tcl
 source flow/common/backend.tcl
 source flow/common/eco.tcl
+source flow/common/final.tcl
 source flow/common/extract.tcl
 source flow/common/clock_tree.tcl
 source flow/top/settings.tcl
@@ -63,7 +64,12 @@ set leaf_edits {
   }
   delay_tile_trunk $groups $corners [lindex $top_delay_cells 1] $top_trunk_delay_cells
 }
-eco_close $build $corners {} $leaf_edits
+# Timing is repaired in the next stage, on this stage's extraction, since the new nets have
+# no parasitics until they are routed and extracted, and the trunk's wire is long. The new
+# nets carry their cells' names, and a net that shares a name with a cell loses its
+# parasitics when the SPEF is read back, so they are renamed before the database is
+# written and extracted.
+eco_close $build $corners {puts "eco: [rename_nets_apart] nets renamed apart from instances"} $leaf_edits 0
 report_top_clock_tree $build/reports/5_3_eco_tree.rpt $corners
 
 # Report timing at SS and FF

@@ -4,6 +4,7 @@ source flow/common/asap7.tcl
 source flow/common/reports.tcl
 source flow/common/backend.tcl
 source flow/common/eco.tcl
+source flow/common/final.tcl
 source flow/common/extract.tcl
 source flow/common/clock_tree.tcl
 source flow/top/settings.tcl
@@ -47,6 +48,7 @@ set leaf_edits {
   puts "clock tree: $added delay cells put in front of early leaves"
 }
 eco_repair $build 5.0 [filler_masters] {-droute_end_iter 64 -verbose 1} $leaf_edits 5_4_leaves
+puts "eco: [rename_nets_apart] nets renamed apart from instances"
 write_db $build/5_4_leaves.odb
 extract_spef $build/5_4_leaves.spef $corners
 report_top_clock_tree $build/reports/5_4_leaves_tree.rpt $corners

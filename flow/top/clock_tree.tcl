@@ -217,9 +217,12 @@ proc balance_leaves_at_corners {clock heads corners masters tolerance limit} {
 
 # Delay the early leaves of one or more trees on the routed layout's parasitics
 # Each leaf gets as many delay cells as leave its largest miss over the corners, against
-# the latest leaf there, smallest. A delay cell's step at each corner is measured once, in
-# front of the first leaf. The new nets have no parasitics until the layout is extracted
-# again, and they are a cell's length long.
+# the latest leaf there, smallest, but none that would make it later than that leaf by more
+# than the tolerance at any corner. A leaf early at SS but not at FF would otherwise end as
+# the latest register at FF, where hold is checked: the west pin registers took 8 to 9 ps
+# of that and the east registers 16 ps at SS (run var1). A delay cell's step at each corner
+# is measured once, in front of the first leaf. The new nets have no parasitics until the
+# layout is extracted again, and they are a cell's length long.
 proc delay_early_leaves {clock heads corners master tolerance limit} {
   set block [ord::get_db_block]
   set groups {}
@@ -260,6 +263,10 @@ proc delay_early_leaves {clock heads corners master tolerance limit} {
     set best {0 0}
     for {set count 0} {$count <= $limit} {incr count} {
       set miss [tcl::mathfunc::max {*}[lmap value $misses delay $step {expr {abs($value - $count * $delay)}}]]
+      set late [tcl::mathfunc::max {*}[lmap value $misses delay $step {expr {$count * $delay - $value}}]]
+      if {$count > 0 && $late > $tolerance} {
+        break
+      }
       if {$count == 0} {
         set present $miss
         set best [list 0 $miss]
