@@ -49,7 +49,8 @@ report_corner_slack $build/reports/5_3_eco_routed.rpt $corners
 # the cells in the channels (run tree-f).
 set leaf_edits {
   set heads [lmap name {clk_registers_west clk_registers_east} {[ord::get_db_block] findInst $name}]
-  set added [delay_early_leaves clk $heads $corners [lindex $top_delay_cells 0] $top_leaf_tolerance 3]
+  set added [delay_early_leaves clk $heads $corners [lindex $top_delay_cells 0] $top_leaf_tolerance \
+    $top_leaf_late 3]
   puts "clock tree: $added delay cells put in front of early leaves"
   set groups {}
   foreach inst [instances_of fpa_tile] {

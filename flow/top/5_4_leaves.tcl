@@ -44,10 +44,20 @@ report_top_clock_tree $build/reports/5_4_leaves_before.rpt $corners
 # touches fewer nets.
 set leaf_edits {
   set heads [lmap name {clk_registers_west clk_registers_east} {[ord::get_db_block] findInst $name}]
-  set added [delay_early_leaves clk $heads $corners [lindex $top_delay_cells 0] $top_leaf_tolerance 3]
+  set added [delay_early_leaves clk $heads $corners [lindex $top_delay_cells 0] $top_leaf_tolerance \
+    $top_leaf_late 3]
   puts "clock tree: $added delay cells put in front of early leaves"
+  lassign [input_budgets_from_tiles FF $budget_ports] due arrival shift
+  puts [format "eco: tile registers due at %.1f ps at FF, the reference register at %.1f ps, port minimum %.1f ps" \
+    $due $arrival $shift]
+}
+# The compute clock's inputs, as the constraints list them
+set budget_ports [get_ports {west_valid west_kind west_last west_data[*] east_credit rst_n}]
+for {set chain 0} {$chain < 25} {incr chain} {
+  lappend budget_ports {*}[get_ports "scan_in\[$chain\]"]
 }
 eco_repair $build 5.0 [filler_masters] {-droute_end_iter 64 -verbose 1} $leaf_edits 5_4_leaves
+input_budgets_from_reference $budget_ports
 puts "eco: [rename_nets_apart] nets renamed apart from instances"
 write_db $build/5_4_leaves.odb
 extract_spef $build/5_4_leaves.spef $corners

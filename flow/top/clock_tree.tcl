@@ -218,12 +218,12 @@ proc balance_leaves_at_corners {clock heads corners masters tolerance limit} {
 # Delay the early leaves of one or more trees on the routed layout's parasitics
 # Each leaf gets as many delay cells as leave its largest miss over the corners, against
 # the latest leaf there, smallest, but none that would make it later than that leaf by more
-# than the tolerance at any corner. A leaf early at SS but not at FF would otherwise end as
-# the latest register at FF, where hold is checked: the west pin registers took 8 to 9 ps
-# of that and the east registers 16 ps at SS (run var1). A delay cell's step at each corner
+# than late gives for a corner (a dictionary from corner to ps). A leaf early at one corner
+# but not at the other would otherwise end as the latest there: the east registers took
+# 16 ps of that at SS (run var1). A delay cell's step at each corner
 # is measured once, in front of the first leaf. The new nets have no parasitics until the
 # layout is extracted again, and they are a cell's length long.
-proc delay_early_leaves {clock heads corners master tolerance limit} {
+proc delay_early_leaves {clock heads corners master tolerance late limit} {
   set block [ord::get_db_block]
   set groups {}
   foreach head $heads {
@@ -263,8 +263,13 @@ proc delay_early_leaves {clock heads corners master tolerance limit} {
     set best {0 0}
     for {set count 0} {$count <= $limit} {incr count} {
       set miss [tcl::mathfunc::max {*}[lmap value $misses delay $step {expr {abs($value - $count * $delay)}}]]
-      set late [tcl::mathfunc::max {*}[lmap value $misses delay $step {expr {$count * $delay - $value}}]]
-      if {$count > 0 && $late > $tolerance} {
+      set over 0
+      foreach value $misses delay $step corner $corners {
+        if {$count * $delay - $value > [dict get $late $corner]} {
+          set over 1
+        }
+      }
+      if {$count > 0 && $over} {
         break
       }
       if {$count == 0} {
@@ -313,4 +318,33 @@ proc delay_tile_trunk {groups corners master count} {
     add_delay $head $master
   }
   return [expr {$count + 1}]
+}
+
+# Count the compute clock's port input budgets from the tile registers' due arrival at one
+# corner, where that is earlier than the top's reference register, for a repair that follows
+# The constraints count each budget from the top register nearest the mean arrival of the
+# top's own registers, while across both levels the tile registers, nearly all of them, set
+# the mean, and the flat timing check counts from there. Returns the due arrival, the
+# reference's arrival and the minimum input delay set, in ps.
+proc input_budgets_from_tiles {corner ports} {
+  set groups {}
+  foreach inst [instances_of fpa_tile] {
+    dict set groups [plain_name $inst] tiles
+  }
+  set due [expr {[dict get [group_means clk $groups $corner] tiles] + [tile_insertion $corner]}]
+  set labels [array names ::clock_arrival::chosen clk,*]
+  if {[llength $labels] != 1} {
+    error "input_budgets_from_tiles: [llength $labels] reference registers of clk"
+  }
+  set pin $::clock_arrival::chosen([lindex $labels 0])
+  set arrival [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner]}]
+  set shift [expr {min(0.0, $due - $arrival)}]
+  set_input_delay -clock clk -reference_pin $pin -min $shift $ports
+  return [list $due $arrival $shift]
+}
+
+# Set the compute clock's port minimum input delays back to the constraints' 0 ps
+proc input_budgets_from_reference {ports} {
+  set pin $::clock_arrival::chosen([lindex [array names ::clock_arrival::chosen clk,*] 0])
+  set_input_delay -clock clk -reference_pin $pin -min 0 $ports
 }

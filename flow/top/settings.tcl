@@ -77,6 +77,13 @@ set top_trunk_delay_cells 1
 set top_delay_limit 40
 set top_cluster_size 20
 set top_leaf_tolerance 2.0
+# A post-route leaf delay may leave a leaf later than the latest leaf by at most this much
+# at each corner, in ps. At SS more would raise the next pass's target: the east leaves
+# took 16 ps of it (run var1). At FF the spread has room, and the leaves of the west pin
+# registers, 25 to 30 ps early at SS but 3 ps at FF, need one delay cell for a spread of
+# 30 ps at SS (34.9 ps without it, run var2); the repair then counts the port budgets from
+# the tile registers (input_budgets_from_tiles).
+set top_leaf_late {SS 2.0 FF 7.0}
 set top_leaf_delay_limit 10
 set top_cluster_diameter 20
 set top_leaf_max_wire 60.0
