@@ -500,3 +500,47 @@ sources the run used.
      - 0
      - tile 4,649.1, top 1,705.4
      - :doc:`release_1_4`
+   * - dev15
+     - tile and top
+     - da2be53 (release 1.4's flow)
+     - tile final and views; top through ``5_3_eco``, stopped in ``5_4_leaves``
+     - tile +55.3 (sign-off ``timing``)
+     - 0
+     - tile +7.1 (FF, sign-off ``timing``)
+     - 0
+     - 0
+     - not read
+     - :doc:`release_1_4_layout`
+   * - var1
+     - top
+     - 4f76663 without its lateness limit, on dev15's routed top
+     - ``5_3_eco``; the first pass's leaf choices on complete parasitics
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - :doc:`release_1_4_layout`
+   * - var2
+     - top
+     - 4f76663 on dev15's routed top
+     - final; sign-off ``timing`` and ``goals``: spread 34.9 ps at SS (goal 30)
+     - +83.4 (sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - 0
+     - 0
+     - not read
+     - :doc:`release_1_4_layout`
+   * - var3
+     - top
+     - 287c03b on dev15's routed top
+     - final; sign-off ``timing`` and ``goals``: spread 29.5 ps; flat timing: 82 items pass, hold +0.8 ps
+     - +84.4 (sign-off)
+     - 0
+     - +6.9 (FF, sign-off)
+     - 0
+     - 0
+     - not read
+     - :doc:`release_1_4_layout`

@@ -38,6 +38,16 @@ reads 0x0000_0104, and the top bench runs `mass_flag`, `mass_flag_compute`
 and `mass_flag_register` again. The record is `runs/release_1_4.rst`, and the
 figures below come from run release-1.4 unless the row says otherwise.
 
+Commit `287c03b` mends the cause in the top's post-route passes
+(`runs/release_1_4_layout.rst`): no leaf delay makes a leaf the latest at SS
+or more than 7 ps late at FF, timing is repaired only on complete parasitics,
+and the second pass repairs the compute clock's port inputs counting from the
+tile registers' due arrival. On release 1.4's routed layout it gives flat hold
++0.8 ps and passes all 82 items of the flat check, with top hold +6.9 ps and a
+register spread of 29.5 ps at SS (run var3). Its clean release run
+(release-1.4b) had not finished when this was written, so the flat hold row
+stays in `signoff/pending`.
+
 | Release | Commit | What changed |
 |---|---|---|
 | 1.0 | `f96f4fd` | First sign-off of both levels (`runs/release_1_0.rst`) |
@@ -100,10 +110,13 @@ lists them and gives the pins, budgets, clock insertion, power hookup, resets an
 What is open: the flat hold miss (`signoff/pending`, row `flat_hold`), so the
 design is not signed off. Known limits of release 1.4:
 
-- The cause of the flat hold miss: the post-route leaf delays clock the west
-  pin registers later, and the flat check counts the port's 0 ps budget from
-  the mean of both levels' registers, while sign-off and the flow's hold repair
-  count it from the top's registers alone (+2.0 ps at the top in sign-off).
+- The cause of the flat hold miss: the post-route leaf delays clocked the west
+  pin registers 8 to 9 ps after the latest register at FF, and the flat check
+  counts the port's 0 ps budget from the mean of both levels' registers, while
+  sign-off and the flow's hold repair counted it from the top's registers
+  alone (+2.0 ps at the top in sign-off). The flow also timed the post-route
+  passes without the tile tree trunk's parasitics (tile pins 38 ps early at
+  FF).
 - Hold-repair cells miss the job limits further: 544 a tile against 540 (one
   more for `scan_en`) and 1,046 in the top against 717. The post-route leaf
   delays move the west registers' clock 15 to 30 ps later, so internal paths
