@@ -14,10 +14,14 @@ pins and pin order of release 1.3. Its configuration and status crossings stay
 in step through resets of either domain (see the interface document), and
 ``REVISION`` reads 0x0000_0104. ``scan_en`` is timed in ``shift`` mode with its
 5 ns budget at both levels, so a tester can switch it between shift and capture
-with the clocks running. The tile clock pins arrive from 227.0 to 233.4 ps at
-SS. Release 1.4's sign-off figures are in its run record
-(``runs/release_1_4.rst``). The figures below were not read again for release
-1.4 where that record does not list them.
+with the clocks running. The tile clock pins arrive from 225.5 to 233.4 ps at
+SS, and the top's registers are clocked 4.2 ps (SS) and 3.0 ps (FF) after the
+tile registers (flow report of the final stage, run release-1.4b). The hold of
+the compute clock's port inputs was repaired counting their 0 ps minimum from
+the tile registers' due arrival, as a flat timing of both levels counts it.
+Release 1.4's sign-off figures are in its run records (``runs/release_1_4.rst``
+and ``runs/release_1_4_layout.rst``). The figures below were not read again for
+release 1.4 where those records do not list them.
 
 Release 1.3 hands over a new ``fpa_tile`` and ``fpa_top`` with the outlines,
 pins and pin order of release 1.2, and the same function and registers except
@@ -370,8 +374,8 @@ the netlist. Every chain was shifted end to end on both final netlists
 Sign-off status
 ===============
 
-Release 1.4 is not signed off. In run release-1.4 sign-off passed at both
-levels, but the project's flat timing check fails hold by 3.8 ps at FF in
-both modes, from the port ``west_kind`` to ``u_west.pin_kind``, and that miss
-stands in the pending list. An integrator who times the tiles flat should
-expect it at the west link's inputs.
+Both levels of release 1.4 (commit ``287c03b``) are signed off: one clean
+``make signoff SIGNOFF_FLAGS=--release`` of that commit (run release-1.4b) gave
+``SIGNOFF PASS`` for ``fpa_tile`` and ``fpa_top``, and every own check passed,
+the flat timing check across the hierarchy among them (hold +0.8 ps at FF).
+The README lists the known limits of the release.

@@ -8,7 +8,7 @@ because its ``shift`` constraints and flow changed and the top because its RTL
 changed. The sign-off bench again runs ``mass_flag``, ``mass_flag_compute`` and
 ``mass_flag_register``. ``REVISION`` reads 0x0000_0104.
 
-Release 1.4 is commit ``cb14f38``. Its ``make signoff SIGNOFF_FLAGS=--release``
+This record covers run release-1.4 of commit ``cb14f38``. Its flat timing miss is mended in the top's post-route passes, and release 1.4 is commit ``287c03b``, signed off by run release-1.4b (``runs/release_1_4_layout.rst``). The ``make signoff SIGNOFF_FLAGS=--release``
 (run release-1.4, 6 threads, 3 hours 16 minutes in all) started in a clean checkout of
 ``37697fc`` with an empty ``build/``. Before the top's sign-off began, the
 checkout was moved to ``cb14f38``, which adds only the reset pins' ``shift``-mode

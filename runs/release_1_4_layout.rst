@@ -7,7 +7,7 @@ timing check failed hold at FF by 3.8 ps in both modes, from the port
 ``37697fc`` to ``cb14f38`` before the top's sign-off. This record gives the
 cause as the flow's logs show it, the change to the top's post-route passes
 (commits ``4f76663`` and ``287c03b``), the runs that judged it, and the
-release run of ``287c03b``. The RTL, the constraints, the tile's flow and the
+release run of ``287c03b`` (run release-1.4b), which signs release 1.4 off. The RTL, the constraints, the tile's flow and the
 limits are those of release 1.4.
 
 Runs
@@ -44,10 +44,9 @@ var1 to var3 start from dev15's routed top (stage ``5_2_drt``).
    * - release-1.4b
      - ``make signoff SIGNOFF_FLAGS=--release`` of ``287c03b`` in a clean
        checkout with an empty ``build/``
-     - started at 03:37 UTC from an empty ``build/``; the tile passed
-       sign-off (``SIGNOFF PASS fpa_tile``) with release 1.4's figures, and
-       the top's routed layout before ``5_3_eco`` equals dev15's file for
-       file; the top's sign-off had not ended when this was written
+     - ``SIGNOFF PASS`` for ``fpa_tile`` and ``fpa_top`` and every own check
+       passed, flat timing among them (3 hours 28 minutes); the top's final
+       layout equals var3's file for file (``6_final.odb`` and ``6_final.v``)
 
 Cause
 -----
@@ -118,21 +117,22 @@ Change
 Results
 -------
 
-Run var3's figures, which come from the layout that the release run builds
-(its stages before ``5_3_eco`` equal dev15's file for file):
+The figures are run release-1.4b's. Its top's routed layout before
+``5_3_eco`` equals dev15's, and its final layout equals var3's, file for file.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
-     - Release 1.4 (run release-1.4)
-     - Run var3
+     - Run release-1.4
+     - Run release-1.4b
      - Limit or goal
    * - Flat hold at FF, both modes
      - -3.8 ps, ``west_kind`` to ``u_west.pin_kind``
      - +0.8 ps, ``scan_in[16]`` to ``u_tile_8/u_pipeline/s7_half[0]`` SI;
-       ``west_kind`` +44.6 ps (a probe with the flat check's own session)
+       ``west_kind`` +44.6 ps (a probe of var3's layout with the flat
+       check's own session)
      - 0 ps
    * - Flat setup at SS
      - +25.9 ps
@@ -168,8 +168,38 @@ Run var3's figures, which come from the layout that the release run builds
      - 60 and 32
      -
 
-Power and IR drop are read by the release run's sign-off; var3 ran only
-``timing`` and ``goals``.
+   * - Power at the workload, top with tiles and SRAMs
+     - 183.74 mW
+     - 183.59 mW
+     - 184.3 mW
+   * - IR drop of the top, VSS / VDD
+     - 1.40 / 1.25%
+     - 1.37 / 1.26%
+     - 1.5%
+   * - Router violations left by the flow's post-route passes
+     - 61 (end-of-line keep-outs)
+     - 0
+     - sign-off ``routing`` counts 0 in both
+   * - Top's cell area
+     - 1,705.4 um2
+     - 1,681.1 um2
+     -
+
+The tile is release 1.4's: its sign-off figures in release-1.4b equal those of
+release-1.4 (setup +55.3 ps, hold +7.1 ps, 14.22 mW, 544 hold-repair cells).
+No script or patch of an ECO or metal change became unneeded: the post-route
+stages ``5_3_eco`` and ``5_4_leaves`` stay in every build, and release 1.2's
+ECO stays in ``eco/release_1_2/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed top of release 1.4 (run release-1.4b)
+     - Its compute clock, delay cells' nets in yellow (run var3, the same layout)
+   * - .. image:: images/top_release_1_4b.png
+          :width: 400
+     - .. image:: images/top_release_1_4b_clock.png
+          :width: 400
 
 Not checked
 -----------

@@ -544,3 +544,14 @@ sources the run used.
      - 0
      - not read
      - :doc:`release_1_4_layout`
+   * - release-1.4b
+     - tile and top, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout
+     - 287c03b
+     - ``SIGNOFF PASS`` for ``fpa_tile`` and ``fpa_top``, every own check (3 hours 28 minutes)
+     - tile +55.3, top +84.4
+     - 0
+     - tile +7.1, top +6.9 (FF)
+     - 0
+     - 0
+     - tile 4,649.1, top 1,681.1
+     - :doc:`release_1_4_layout`

@@ -12,7 +12,7 @@ a register block on its own 200 MHz clock. While a list streams, the array
 performs 12 interactions per cycle, bit for bit as the reference model in
 `model/` computes them.
 
-<img src="runs/images/top_release_1_4_clock.png" width="260" alt="Compute clock of the release 1.4 top over its twelve tiles, delay cells' nets in yellow (run leaves-2, equal to release-1.4)">
+<img src="runs/images/top_release_1_4b_clock.png" width="260" alt="Compute clock of the release 1.4 top over its twelve tiles, delay cells' nets in yellow (run var3, whose final layout equals release-1.4b's file for file)">
 
 The specification is `doc/specification.rst`, with the ports and registers in
 `doc/interface.rst`, the rounding of every step in `doc/arithmetic.rst`, the
@@ -21,32 +21,24 @@ design review in `doc/design_review.rst` and the integration notes in
 
 ## Status
 
-**Release 1.4 (commit `cb14f38`) is not signed off.** The project's flat
-timing check fails hold by 3.8 ps at FF in both modes, from the port
-`west_kind` to `u_west.pin_kind`, and that miss stands in `signoff/pending`
-(row `flat_hold`). In run release-1.4 (`make signoff SIGNOFF_FLAGS=--release`
-with an empty `build/`, 6 threads, 3 hours 16 minutes) sign-off itself gave
-`SIGNOFF PASS` for `fpa_tile` and `fpa_top`, and every other own check passed;
-`make` exited with an error. The run started from a clean checkout of
-`37697fc` and was moved to `cb14f38` before the top's sign-off, so it is not
-one clean run of one commit. Release 1.4 keeps the configuration and status
-crossings in step through resets of either domain, so that the first group
-after a compute reset uses the `EPS2` value that reads back and no status
-event of the first records after a compute reset is lost. It also times
+**Release 1.4 is commit `287c03b`, and both levels are signed off.** One
+`make signoff SIGNOFF_FLAGS=--release` of that commit, in a clean checkout
+with an empty `build/` and not moved during the run (run release-1.4b, 6
+threads, 3 hours 28 minutes in all), gave `SIGNOFF PASS` for `fpa_tile` and
+`fpa_top`, and every own check passed, the flat timing check among them.
+Nothing is open in `signoff/pending`. Release 1.4 keeps the configuration and
+status crossings in step through resets of either domain, so that the first
+group after a compute reset uses the `EPS2` value that reads back and no
+status event of the first records after a compute reset is lost. It times
 `scan_en` in `shift` mode at both levels with its 5 ns budget. `REVISION`
 reads 0x0000_0104, and the top bench runs `mass_flag`, `mass_flag_compute`
-and `mass_flag_register` again. The record is `runs/release_1_4.rst`, and the
-figures below come from run release-1.4 unless the row says otherwise.
-
-Commit `287c03b` mends the cause in the top's post-route passes
-(`runs/release_1_4_layout.rst`): no leaf delay makes a leaf the latest at SS
-or more than 7 ps late at FF, timing is repaired only on complete parasitics,
-and the second pass repairs the compute clock's port inputs counting from the
-tile registers' due arrival. On release 1.4's routed layout it gives flat hold
-+0.8 ps and passes all 82 items of the flat check, with top hold +6.9 ps and a
-register spread of 29.5 ps at SS (run var3). Its clean release run
-(release-1.4b) had not finished when this was written, so the flat hold row
-stays in `signoff/pending`.
+and `mass_flag_register` again. The top's post-route leaf delays leave no
+leaf the latest at SS or more than 7 ps late at FF, timing is repaired only on
+complete parasitics, and the compute clock's port inputs are repaired
+counting from the tile registers' due arrival. The records are
+`runs/release_1_4.rst` (function, crossings, `scan_en`) and
+`runs/release_1_4_layout.rst` (layout and release run), and every figure
+below comes from run release-1.4b unless the row says otherwise.
 
 | Release | Commit | What changed |
 |---|---|---|
@@ -54,12 +46,12 @@ stays in `signoff/pending`.
 | 1.1 | `04d8063` | Hold repair cut from 3,034 to 540 cells a tile and from 3,241 to 717 in the top: scan chains restitched along the clock leaves, a chain-input minimum of 9 ps derived from the sending tile, delay cells for hold repair, a top hold margin of 12 ps. Tile outline 65.34 x 130.68 um. Power 14.22 mW a tile and 182.5 mW in all. The top now repeats exactly from a clean checkout (`runs/top_repeat.rst`) |
 | 1.2 | `d2b5d87` | ECO on release 1.1's routed top: `STATUS` bit 6 (`NONFINITE_MASS`, a list entry with an Inf or NaN mass accepted on the west link) and `REVISION` at 0x014 (0x0000_0102), and `STATUS` bits 2 to 6 now read 0 in the first cycle of a compute reset too. 34 cells added, none moved, 99 nets rerouted. The tile, ports and pins are those of 1.1 (`runs/release_1_2.rst`) |
 | 1.3 | `c8b9080` | Release 1.2's function in the sources (`REVISION` 0x0000_0103). The tile's scan inputs take a derived minimum input delay of 0 ps. The top's tree takes SLVT delay cells chosen at SS and FF, and the ECO stage delays early leaves and the tile tree's trunk on the routed layout. Rebuild from its own commit with `make signoff` (`runs/release_1_3.rst`) |
-| 1.4 | `cb14f38` | The crossings stay in step through resets of either domain (`EPS2` written during a compute reset is used by the first group after it, no status event of the first records after a compute reset is lost, the snapshot stays still until it is copied), `REVISION` 0x0000_0104. `scan_en` is timed in `shift` mode at both levels. The three `mass_flag` bench runs are back in the top's sign-off. The top's post-route leaf delays take a second pass (`runs/release_1_4.rst`) |
+| 1.4 | `287c03b` | The crossings stay in step through resets of either domain (`EPS2` written during a compute reset is used by the first group after it, no status event of the first records after a compute reset is lost, the snapshot stays still until it is copied), `REVISION` 0x0000_0104. `scan_en` is timed in `shift` mode at both levels. The three `mass_flag` bench runs are back in the top's sign-off. The top's post-route leaf delays take a second pass, make no leaf the latest at SS or more than 7 ps late at FF, and the port inputs' hold is repaired counting from the tile registers (`runs/release_1_4.rst`, `runs/release_1_4_layout.rst`) |
 
 No release carries a git tag. Each release rebuilds from its own commit with
 `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: 1.0 from
 `f96f4fd`, 1.1 from `04d8063`, 1.2 (tile, release 1.1's top and the ECO) from
-`d2b5d87`, 1.3 from `c8b9080`, and 1.4 from `cb14f38`. Main no longer builds the ECO of release
+`d2b5d87`, 1.3 from `c8b9080`, and 1.4 from `287c03b`. Main no longer builds the ECO of release
 1.2; its patch is folded into `rtl/`, `tb/`, `model/` and `tests/cases/` (see
 the RTL freeze section of the specification). Release 1.2's patch, ECO and
 picture scripts, make file, sign-off configuration and design file are kept in
@@ -75,20 +67,20 @@ change of an earlier release is kept apart: the post-route ECO stages
 | Throughput while a list streams | 12 interactions per cycle | 12.0000 | top bench run `workload` |
 | Mutants caught, all and control logic | 85% and 70% | tile 93% and 90%, top 93% and 85% | sign-off `mutants` |
 | Line and branch coverage | 90% | tile 100% and 100%, top 99.9% and 99.7% | sign-off `coverage`, also in CI |
-| Setup at SS, 850 MHz | slack >= 0 | tile +55.3 ps, top +63.5 ps (`rst_n` to its synchronizer; release 1.3: +66.5 ps) | sign-off |
-| Hold at FF | slack >= 0 | tile +7.1 ps, top +2.0 ps (`u_list_buffer.read_select[3]` to `read_select_late[3]`; release 1.3: +5.3 ps) in both modes | sign-off |
-| Flat timing across the hierarchy (both modes, SS and FF) | slack >= 0, skew 100 ps | setup +25.9 ps (`scan_in[1]` to tile 0), hold -3.8 ps (`west_kind` to `u_west.pin_kind`, failed), skew 46.3 ps at SS and 27.9 ps at FF, all 33 chain hops and row turns met (hold +36.0 ps at worst); release 1.3 read setup +7.8, hold +5.2 and skew 45.4 and 30.2 ps | `scripts/check_flat_timing.py` |
+| Setup at SS, 850 MHz | slack >= 0 | tile +55.3 ps, top +84.4 ps (`rst_n` to its synchronizer; release 1.3: +66.5 ps) | sign-off |
+| Hold at FF | slack >= 0 | tile +7.1 ps, top +6.9 ps (`u_list_buffer.read_select[3]` to `read_select_late[3]`; release 1.3: +5.3 ps) in both modes | sign-off |
+| Flat timing across the hierarchy (both modes, SS and FF) | slack >= 0, skew 100 ps | setup +26.8 ps (`scan_in[1]` to tile 0), hold +0.8 ps (`scan_in[16]` to a scan input of tile 8), skew 41.2 ps at SS and 25.1 ps at FF, all 33 chain hops and row turns met (hold +33.9 ps at worst); release 1.3 read setup +7.8, hold +5.2 and skew 45.4 and 30.2 ps | `scripts/check_flat_timing.py` |
 | Tile clock insertion at SS | 250 ps | 197.5 to 226.4 ps, mean 213.2 ps | flow report of the final stage |
-| Top insertion to the tile pins at SS, and their spread | 250 ps, 15 ps | 227.0 to 233.4 ps, spread 6.3 ps | flow report of the final stage |
-| SLVT share of cells | 25% per level | tile 1.12%, top 10.61% | `scripts/check_metrics.py` |
-| Tile outline | 58% utilization within 2 points, height = 2 x width | 57.76%, 65.34 x 130.68 um (8,539 um2, goal 7,980 to 9,150) | sign-off `goals`, `scripts/check_metrics.py` |
+| Top insertion to the tile pins at SS, and their spread | 250 ps, 15 ps | 225.5 to 233.4 ps, spread 7.8 ps | flow report of the final stage |
+| SLVT share of cells | 25% per level | tile 1.12%, top 9.81% | `scripts/check_metrics.py` |
+| Tile outline | 58% utilization within 2 points, height = 2 x width | 57.77%, 65.34 x 130.68 um (8,539 um2, goal 7,980 to 9,150) | sign-off `goals`, `scripts/check_metrics.py` |
 | Register-file peak placement density | 80% | 72.5% | `scripts/check_metrics.py` |
-| Top channels, and hold buffers in them | at most 10 um, none | 7.560 to 9.396 um, 0 of 1,046 hold-repair cells | `scripts/check_metrics.py` |
-| Hold-repair cells (release 1.1 and 1.2 limits) | 540 a tile, 717 in the top | tile 544, top 1,046 (both missed) | `scripts/hold_breakdown.tcl` |
-| Static IR drop | tile 0.5%, top 1.5% | tile VDD 0.32%, VSS 0.31%; top VDD 1.25%, VSS 1.40% | sign-off |
-| Power at the sustained workload | 15.3 mW a tile, 184.3 mW in all | tile 14.22 mW, top 183.74 mW with the tiles and SRAMs (release 1.3: 183.00 mW) | sign-off `power` |
-| Slew, capacitance and clock slew | Liberty limits, 60 ps clock slew at TT | within limits; clock slew 32.0 ps (tile) and 46.6 ps (top, release 1.3: 53.1 ps) | sign-off `electrical`, `clocks` |
-| Spread of the top's compute-clock registers (goal of release 1.3) | 30 ps at each corner | 26.2 ps at SS, 14.6 ps at TT, 17.4 ps at FF (release 1.3: 19.2, 18.9 and 26.0 ps) | sign-off `goals` (`clock_skew_ns`) |
+| Top channels, and hold buffers in them | at most 10 um, none | 7.560 to 9.396 um, 0 of 887 hold-repair cells | `scripts/check_metrics.py` |
+| Hold-repair cells (release 1.1 and 1.2 limits) | 540 a tile, 717 in the top | tile 544, top 887 (both missed) | `scripts/hold_breakdown.tcl` |
+| Static IR drop | tile 0.5%, top 1.5% | tile VDD 0.32%, VSS 0.31%; top VDD 1.26%, VSS 1.37% | sign-off |
+| Power at the sustained workload | 15.3 mW a tile, 184.3 mW in all | tile 14.22 mW, top 183.59 mW with the tiles and SRAMs (release 1.3: 183.00 mW) | sign-off `power` |
+| Slew, capacitance and clock slew | Liberty limits, 60 ps clock slew at TT | within limits; clock slew 32.0 ps (tile) and 46.9 ps (top, release 1.3: 53.1 ps) | sign-off `electrical`, `clocks` |
+| Spread of the top's compute-clock registers (goal of release 1.3) | 30 ps at each corner | 29.5 ps, the largest over the corners, at SS (sign-off); 22.0 ps at FF in the flow's report of the final stage; TT not read on its own (release 1.3: 19.2, 18.9 and 26.0 ps at SS, TT and FF) | sign-off `goals` (`clock_skew_ns`) |
 | DRC, LVS and routing | clean | 0 router violations, drc and lvs pass at both levels, `levels` passes at the top | sign-off |
 | Scan | every chain shifts, at most 2,500 flip-flops | tile 4 chains of 1,135 and 1,136 flip-flops, top 26 chains, longest 2,271, the top's own chains 24 (`clk`, 1,477) and 25 (`reg_clk`, 146) each of one clock, every chain shifts at both levels | `scripts/check_scan.py` |
 | No control output unknown after reset | none | none, on the RTL and on the final netlists of the tile and the top | `scripts/check_reset_x.py` |
@@ -107,33 +99,28 @@ Liberty at SS, TT and FF, netlist, SPEF and the SDC of the `func` and `shift`
 modes for each level). `doc/integration.rst`
 lists them and gives the pins, budgets, clock insertion, power hookup, resets and scan chains.
 
-What is open: the flat hold miss (`signoff/pending`, row `flat_hold`), so the
-design is not signed off. Known limits of release 1.4:
+What is open: no sign-off item and no own check. Known limits of release 1.4:
 
-- The cause of the flat hold miss: the post-route leaf delays clocked the west
-  pin registers 8 to 9 ps after the latest register at FF, and the flat check
-  counts the port's 0 ps budget from the mean of both levels' registers, while
-  sign-off and the flow's hold repair counted it from the top's registers
-  alone (+2.0 ps at the top in sign-off). The flow also timed the post-route
-  passes without the tile tree trunk's parasitics (tile pins 38 ps early at
-  FF).
-- Hold-repair cells miss the job limits further: 544 a tile against 540 (one
-  more for `scan_en`) and 1,046 in the top against 717. The post-route leaf
-  delays move the west registers' clock 15 to 30 ps later, so internal paths
-  (the west pin registers into the west link's FIFO, the east data) take 733
-  cells against 427 in release 1.3.
-- The top's hold margin is thin: +2.0 ps at FF on
-  `u_list_buffer.read_select[3]` to `read_select_late[3]`, whose capture leaf
-  took a delay cell in the second pass.
-- The leaf delays' effect cannot be predicted well on this layout, because
-  routing a delay cell moves the sibling leaves of its rerouted net too. A
-  mix of SLVT and LVT cells predicted 27.1 ps and gave 42.2 ps (run
-  leaves-b), and the second pass is judged only by its result.
-- The second pass's detailed route stopped once with `DRT-1231` on a
-  scan-enable pin and routed again without that net's wires, and the flow's
-  router then reported 61 end-of-line keep-out violations. Sign-off's
-  `routing`, `drc` and `lvs` pass.
-- The top's IR drop (VSS 1.40% against 1.5%) and power (183.74 mW against
+- Hold-repair cells miss the job limits: 544 a tile against 540 (one more for
+  `scan_en`) and 887 in the top against 717. By endpoint class the top has
+  146 at ports, 129 at SRAM pins, 4 at scan inputs, 37 on scan hops and 571
+  on internal paths (427 in release 1.3).
+- The spread of the top's registers, 29.5 ps at SS, is 0.5 ps under its goal
+  of 30 ps. The leaves of the west pin registers hang on a branch buffer 68 to
+  88 um away and arrive 25 to 30 ps early at SS but only 3 to 6 ps at FF, so a
+  delay cell that meets SS makes them up to 7 ps late at FF, and the second
+  pass allows that.
+- Flat hold is +0.8 ps at FF, from `scan_in[16]` to a scan input of tile 8,
+  a port path that ends in a tile.
+- The port inputs' hold repair counts from the tile registers' due arrival
+  as the flow reckons it (the tile pins' mean plus the tile view's insertion
+  midway between its least and greatest), not from the flat check's own
+  reference register.
+- The leaf pass measures a delay cell's step once, in front of the first
+  leaf and without wires (13.6 ps at SS in the second pass against 15.8 ps in
+  the first), and routing a delay cell moves the sibling leaves of its net,
+  so the passes are judged by their result.
+- The top's IR drop (VSS 1.37% against 1.5%) and power (183.59 mW against
   184.3 mW) are close to their limits.
 - In a zero-delay simulation the status handshake's faults do not show at the
   ports, so the sign-off bench cannot see them. `tb/top_crossing_tb.sv`
@@ -197,7 +184,7 @@ only), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, the crossing bench and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, `signoff run --early` on the placed tile and the synthesized top (13 minutes 44 seconds from a clean checkout with an empty HOME on 15 cores at `cb14f38`, at low priority beside the top's detailed route and ECO of run release-1.4; 15 minutes 2 seconds at `4db35fb`). It ends by naming the steps that passed and those that failed |
+| `make ci` | The test command, run by `.ci/run`: model tests, the reset check and its bad inputs, the crossing bench and its bad inputs, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the tile's flow through placement with its floorplan check and that check's bad inputs, `signoff run --early` on the placed tile and the synthesized top (15 minutes 41 seconds from a clean checkout with an empty HOME on 15 cores at `03596d4`, at low priority beside the top's post-route passes of run release-1.4b; 13 minutes 44 seconds at `cb14f38`). It ends by naming the steps that passed and those that failed |
 | `make check-crossings` | The crossing bench: the status, configuration and register blocks with delayed crossing wires under 1,164 compute resets and 310 short register resets (`CHECK_CROSSINGS_RTL` names another RTL folder) |
 | `make cases` | Regenerates the bench vectors in `tests/cases/` from the model |
 | `make tile-place`, `tile-eco`, `tile-final`, `tile-views` | Tile flow to placement, through the post-route ECO, to GDS, and its hand-off views |
